@@ -204,7 +204,7 @@ def split_pixels(beats, heights, disabled=0):
             rows = []
             position = 0
 
-        # check markers against the own position
+        # check markers against the beat count
         column_beat = position % BEATS_PER_ROW
         misplaced_user = beat.tuser and position != 0
         misplaced_last = bool(beat.tlast) != (column_beat == BEATS_PER_ROW - 1)
@@ -256,7 +256,8 @@ def split_records(beats, line_counts, disabled=0):
         frames.append(records)
         index += needed
 
-    # records after the last frame are never taken, so the sender would hang
+    # Reject records after the last frame. The block never takes them, and
+    # the sender would wait for ever.
     if index != len(beats):
         raise ValueError(f"{len(beats) - index} records left after the last frame")
     return frames, errors
@@ -423,12 +424,33 @@ def extreme_table(rng, kind):
     return [rng.randint(0, WEIGHT_MAX) for _ in range(TAPS)]
 
 
+EXTREME_KINDS = ["maximum", "zero", "centre", "half", "corner", "random"]
+
+
 def random_weights(rng, phases, extremes=2):
     tables = [realistic_table(rng, phase) for phase in range(phases)]
-    kinds = ["maximum", "zero", "centre", "half", "corner", "random"]
     for phase in rng.sample(range(phases), extremes):
-        tables[phase] = extreme_table(rng, rng.choice(kinds))
+        tables[phase] = extreme_table(rng, rng.choice(EXTREME_KINDS))
     return tables
+
+
+def next_weights(rng, tables, changed):
+    # Redraw only a few phases, so that the testbench can stage the next
+    # frame's table during the current frame, even at R = 3.
+    tables = [list(table) for table in tables]
+    for phase in rng.sample(range(len(tables)), changed):
+        if rng.random() < 0.5:
+            tables[phase] = realistic_table(rng, phase)
+        else:
+            tables[phase] = extreme_table(rng, rng.choice(EXTREME_KINDS))
+    return tables
+
+
+def frame_settings(rng, phases, heights, changed):
+    frames = [(heights[0], random_weights(rng, phases))]
+    for height in heights[1:]:
+        frames.append((height, next_weights(rng, frames[-1][1], changed)))
+    return frames
 
 
 def random_pixel(rng):
@@ -487,16 +509,14 @@ def junk_record(rng, tlast=0):
 
 # Case definitions
 
-def random_frames_case(rng, phases, heights):
+def random_frames_case(rng, phases, heights, changed):
     pixel_beats = []
     record_beats = []
-    frames = []
     for height in heights:
         pixels, records = random_frame(rng, height, phases)
         pixel_beats += pixels
         record_beats += records
-        frames.append((height, random_weights(rng, phases)))
-    return pixel_beats, record_beats, frames
+    return pixel_beats, record_beats, frame_settings(rng, phases, heights, changed)
 
 
 def set_markers(beats, index, tuser, tlast):
@@ -507,7 +527,7 @@ def markers_case(rng, phases):
     # draw phases over the whole 4-bit field, so PHASES < 16 gives record errors
     heights = [4, 3, 4]
     frame_beats = [random_frame(rng, height, 16) for height in heights]
-    frames = [(height, random_weights(rng, phases)) for height in heights]
+    frames = frame_settings(rng, phases, heights, 1)
 
     # corrupt frame 0: pixel tuser, early tlast, missing tlast, both on one beat
     pixels, records = frame_beats[0]
@@ -556,7 +576,9 @@ def edges_case(rng, phases):
     weights[4] = extreme_table(rng, "random")
     weights[5] = extreme_table(rng, "corner")
 
-    # choose records by well group
+    # Wells below 128 see full-scale windows, where an empty mask gives the
+    # largest output and a full mask of 255 clamps at 0. One neighbour at 128
+    # gives rounding ties in the passes.
     lines = []
     for _ in range(height - 2):
         line = []
@@ -586,16 +608,23 @@ def build_cases(phases, seed):
     for name in ("workload", "heights", "markers", "edges", "single"):
         rng = random.Random(f"{seed}-{name}-{phases}")
         if name == "workload":
-            cases[name] = random_frames_case(rng, phases, [12, 12, 12])
+            cases[name] = random_frames_case(rng, phases, [12, 12, 12], 3)
         elif name == "heights":
-            cases[name] = random_frames_case(rng, phases, [3, 4, 9, 10])
+            cases[name] = random_frames_case(rng, phases, [3, 4, 9, 10], 1)
         elif name == "markers":
             cases[name] = markers_case(rng, phases)
         elif name == "edges":
             cases[name] = edges_case(rng, phases)
         else:
-            cases[name] = random_frames_case(rng, phases, [6])
+            cases[name] = random_frames_case(rng, phases, [6], 0)
     return cases
+
+
+def weight_changes(frames):
+    changes = []
+    for (_, before), (_, after) in zip(frames, frames[1:]):
+        changes.append(sum(a != b for old, new in zip(before, after) for a, b in zip(old, new)))
+    return changes
 
 
 def summary(result):
@@ -623,6 +652,8 @@ def command_cases(arguments):
         print(f"    counts: wells {counts.wells_out}, frames {counts.frames}, "
               f"protocol errors {counts.protocol_errors}, record errors {counts.record_errors}")
         print(f"    {summary(result)}")
+        if len(frames) > 1:
+            print(f"    weights changed from the previous frame: {weight_changes(frames)}")
     return 0
 
 
