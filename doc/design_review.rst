@@ -1,0 +1,158 @@
+=============
+Design review
+=============
+
+The extractor's architecture was checked against its requirements by working concrete cases
+through it: frame sequences and heights, stalls and resets, area and pin counts against the
+floorplan, and the timing, clock and power budgets at the slow corner. Every fault below was shown
+with a failing case, and the fix stated in the table is part of the specification. DR-1 to DR-17
+come from the first review of the plan, and DR-18 to DR-21 from a second review of the fixed plan.
+Every serious finding names the testbench run or flow run that covers it. The runs are described
+in the extractor specification, section Verification plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - The line slots were counted from 0 in every frame. Back-to-back frames with R ≡ 3 or 4
+       (mod 6), such as R = 3, 10 or 2,050, overwrite the old frame's last y, pass-1 and record
+       words before pass 2 reads them.
+     - serious
+     - One line count runs on across frames, counts the leading rows and is cleared only by the
+       core reset. Line n uses macro (n / 2) mod 3 and slot n mod 2.
+     - heights run (R = 3, 4, 9, 10 back to back)
+   * - DR-2
+     - A gap between frames during a drain (600 cycles without pixels) moved the passes off their
+       fixed offsets, so pass 1 read stale words of the next frame or the old frame's last lines
+       were lost.
+     - serious
+     - A drain advances the whole timeline in whole rows, and a frame's first beat is accepted
+       only at a row boundary (at most 511 cycles lost after a gap).
+     - gaps run (1, 600, 3,000 cycles, start during a drain)
+   * - DR-3
+     - The kit's SRAM model drives X on rd_out without a read. A stall in the cycle after a read
+       made a read column gated by advance load X one cycle later.
+     - serious
+     - Each read column loads on its own enable, one cycle after the read, and holds through
+       stalls.
+     - bubbles run with the kit's SRAM behaviour
+   * - DR-4
+     - Clock gates followed advance, which is low in reset, so gated flops never saw their
+       synchronous reset. From an all-ones start, stale flags left as beats and intensity_tuser
+       was X.
+     - serious
+     - Every clock gate is open while the synchronized reset is asserted, and the minimum reset
+       length covers it.
+     - resets run from all-ones and random states; four-state reset check; core_reset run
+   * - DR-5
+     - An AHB write in the first cycle after fabric_rst_n rose was dropped while the synchronizer
+       was still in reset, yet answered OKAY.
+     - serious
+     - The address phase is captured in flops without reset, and HREADYOUT is held low from the
+       release until the synchronized reset releases.
+     - resets and fabric_reset runs (first-cycle write and read-back)
+   * - DR-6
+     - The handshake outputs came from synchronously reset flops, so a beat was accepted at the
+       first edge after core_rst_n fell and then lost.
+     - serious
+     - The handshake outputs are gated in reset (see DR-21 for the final form).
+     - core_reset run
+   * - DR-7
+     - Static IR drop was judged at the typical corner, where the same grid reads about 1.24
+       times less than at SS.
+     - serious
+     - The drop is judged at SS in the locked limits.
+     - full sign-off run (ir)
+   * - DR-8
+     - A trunk to the macro band gave about 340 ps insertion, and SRAM clock pins (25 fF each)
+       on leaves pushed the column flops to about 375 ps, over the 350 ps cap.
+     - serious
+     - Trunk on M7 with large SLVT buffers to the core centre, each SRAM clock pin on its own
+       buffer, gated branches balanced, and insertion measured over flop and SRAM clock pins.
+     - insertion and skew script on the routed database, every corner
+   * - DR-9
+     - A bar of 100,000 cells lets synthesis reach twice the planned 50,000.
+     - serious, not taken
+     - The 50,000 is an estimate and synthesis settings alone move the count by half, so the
+       bar stays at twice the estimate. The size is tracked against 50,000 with the phase count.
+     - cell count of the first synthesis in the run table
+   * - DR-10
+     - The record writer and a late pass-2 read share one macro for the first 2·DELTA wells of an
+       even line and could meet in one cycle.
+     - minor
+     - The writer, the pass-1 read and the pass-2 read each own a phase of the four-cycle frame.
+     - access assertions
+   * - DR-11
+     - pixels_per_cycle over (last − first) cycles reads 4.0 with one stall cycle.
+     - minor
+     - The window is counted inclusively, and input_stall_cycles is bounded at 0 by a second
+       goal.
+     - workload run
+   * - DR-12
+     - Weights and R written live took effect at a well that varied by one between runs, and a
+       phase's nine weights could be half updated.
+     - minor
+     - Staging registers, loaded into the active copies at a frame's first pixel beat.
+     - heights run
+   * - DR-13
+     - The crossing bound of one core period was not locked.
+     - minor
+     - max_delay_ns = 0.96 in the locked limits.
+     - full sign-off run (sdc)
+   * - DR-14
+     - A stage budget of 800 ps left out up to 80 ps of skew and 20 ps of clock OCV.
+     - minor
+     - The RTL is pipelined for about 700 ps a stage.
+     - placed timing at the slow corner
+   * - DR-15
+     - (6,000 + 15,400) / (280 x 140) is 54.6%, not 53%.
+     - minor
+     - Outline about 284 x 142 um, recomputed from the synthesized area at RTL freeze.
+     - utilization script on the floorplan
+   * - DR-16
+     - The stated macro power is added to the kit model's own (about 2.8 mW at speed), so the
+       drop is judged at more than 3 and 5 mW.
+     - minor, not taken
+     - The drop is then judged at more than the stated power, never less.
+     - full sign-off run (ir)
+   * - DR-17
+     - Not every macro has at most five accesses in eight cycles. The older pixel macro has
+       eight, and near a line start the estimate buffer uses all 12 line slots.
+     - minor
+     - Statement corrected; DELTA is below 256 wells, and nothing more may be scheduled on the
+       pixel macros.
+     - access assertions on every macro
+   * - DR-18
+     - The active R changes while both passes still work on the previous frame, so a stale line
+       slot is taken as a neighbour or a marker is set on the wrong line.
+     - serious
+     - Each line slot carries a descriptor with a valid flag and a frame tag, and the passes take
+       neighbours and markers from the descriptors, never from the active R.
+     - heights run; markers run
+   * - DR-19
+     - A frame can start with a half-written weight table or frame height.
+     - serious
+     - CTRL.COMMIT: the active copies load at a frame start only if it is set, and staging
+       writes complete with ERROR while it is set.
+     - registers run; heights run
+   * - DR-20
+     - After a core reset one source can still be inside the previous frame while the other
+       starts a new one, so pixels pair with the previous frame's records indefinitely.
+     - serious
+     - The core reset clears ENABLE, both streams are discarded while it is clear, and software
+       restarts both sources at the same frame.
+     - core_reset run
+   * - DR-21
+     - An asynchronously asserted reset changes handshake outputs between clock edges, inside the
+       neighbours' setup window.
+     - serious
+     - The reset is synchronized on both edges. A registered port_block gates the handshake
+       outputs before the logic reset asserts, and that latency is counted in the minimum
+       reset length.
+     - core_reset, fabric_reset and resets runs; handshake assertions

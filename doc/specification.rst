@@ -1,0 +1,649 @@
+===========================
+Cluster intensity extractor
+===========================
+
+The extractor turns one color channel of a 2,048-pixel strip of the flowcell scan into one
+intensity per nanowell. It samples every well from a 3x3 pixel window with weights chosen by the
+well's subpixel phase, and then removes the crosstalk of the six neighbouring wells with two Jacobi
+passes. The block takes four 12-bit pixels and one well record in every cycle of a 960 ps core
+clock (1.042 GHz), which is the strip's camera rate of 4.17 Gpixel/s, and gives one 32-bit result
+per well. It is built flat in ASAP7 with about 50,000 standard cells and eight SRAM macros, and it
+is one of four instances in the sequencer's image-analysis ASIC.
+
+This document is the block's specification, floorplan and clocking plan. The ports, stream
+formats and registers, and every outcome at the boundary that a test needs, are given in the
+extractor interface specification. Figures that include an SRAM pin rest on the kit's
+typical-only SRAM model and are estimates.
+
+
+Well grid
+=========
+
+A frame is R rows of 2,048 pixels, sent as 512 beats of four pixels a row. The wells form a
+centred rectangular lattice, which has the connectivity of a hexagonal grid. There is one well
+line per pixel row, with 512 wells at a pitch of four pixels, and odd lines are shifted by two
+pixels. Well (h, m) sits on pixel row h + 1 at column c = 4m + 2(h mod 2), and its record's phase
+gives the subpixel offset from there. Line h needs pixel rows h to h + 2, so a frame of R rows
+has R − 2 well lines (0 to R − 3). R runs from 3 to 65,535.
+
+The six neighbours of (h, m), in coefficient order, are:
+
+- n = 0: (h − 2, m)
+- n = 1 and 2: the left and right wells on line h − 1
+- n = 3 and 4: the left and right wells on line h + 1
+- n = 5: (h + 2, m)
+
+Left and right are m − 1 and m on an even line h, and m and m + 1 on an odd line. A neighbour
+counts only if its mask bit is set, its index lies in 0 to 511, and its line is a line of the same
+frame (0 to R − 3 of that frame). Any other neighbour contributes nothing, whatever its mask bit
+says.
+
+
+Arithmetic
+==========
+
+Every product and sum is exact, and the results match the reference model
+(``model/extractor_model.py``) bit for bit.
+
+Sampling
+   Pixels are 12-bit unsigned and weights are unsigned Q0.10 (10 bits). The window of (h, m) is
+   pixel rows h + dr and columns c − 1 + dc for dr, dc = 0 to 2, and weight index k = 3·dr + dc
+   selects one of the nine weights of the record's phase. A window pixel left of column 0 reads
+   as 0, which happens only at m = 0 on even lines. The sum S = Σ w·p fits 26 bits, and the raw
+   value is y = (S + 512) >> 10, rounded half up. y never exceeds 36,819.
+
+Phases
+   PHASES sets the size of the weight table. It is 16 in this build and may be set from 9 to 16
+   after trial synthesis without any change to throughput. A record phase of PHASES or more counts
+   one record error and is weighted as phase 0.
+
+Jacobi passes
+   Each pass forms T = Σ c_n·x_n over the neighbours that count, with c_n in Q0.8, and
+   x = (256·y − T + 128) >> 8 with an arithmetic shift, saturated to 0 to 65,535. Pass 1 takes
+   x_n = y_n and pass 2 takes x_n from the results of pass 1. T fits 27 bits and the difference
+   needs 28 bits with sign. Because T is never negative, x never exceeds y, so the saturation at
+   65,535 cannot be reached from the ports and only the saturation at 0 is exercised.
+
+Output
+   Each well leaves with its raw value y and its pass-2 result x2.
+
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - unit
+     - function
+   * - ``pixel_input``, ``record_input``
+     - AXI4-Stream slaves with skid registers at the west pins, position counters and marker
+       checks
+   * - ``pixel_line_buffer``
+     - two 256x128 SRAMs holding the two previous pixel rows, eight pixels a word, and the window
+       assembly
+   * - ``weight_table``
+     - PHASES x 9 staging and active weight registers in the core domain, read by phase
+   * - ``sampler``
+     - nine 12 x 10 products, adder tree and rounding, five stages
+   * - ``record_buffer``
+     - three 256x256 SRAMs, four records a word
+   * - ``estimate_buffer``
+     - three 256x128 SRAMs, eight 16-bit estimates a word, fixed access schedule
+   * - ``jacobi_pass``
+     - six 16 x 8 products, subtraction, rounding and saturation (``u_pass1``, ``u_pass2``)
+   * - ``output_stream``
+     - AXI4-Stream master with a skid buffer at the east pins
+   * - ``line_scheduler``
+     - timeline, line count, frame start and drain, the global advance and the clock-gate
+       enables
+   * - ``ahb_slave``, ``register_bridge``
+     - AHB-Lite slave on fabric_clk, the handshake crossing into core_clk, counters and
+       snapshots
+   * - wrappers
+     - ``sram_256x128``, ``sram_256x256``, ``clock_gate``, ``synchronizer``,
+       ``reset_synchronizer``
+
+The core datapath moves in lockstep. A registered advance signal enables every pipeline group
+through its clock gate. It is high while a pixel beat is waiting (or the scheduler is draining a
+frame), a record is waiting whenever the sampler needs one, and the output skid buffer has room for
+everything in flight. With every stream valid and ready, advance never falls inside a frame or
+between back-to-back frames, so the block sustains one well a cycle.
+
+Each pass is at most nine cycles deep from the read of its record word to the write-back of the
+estimate word that it completes. The passes share the estimate buffer at a fixed offset, so deeper
+pipelining cannot absorb wire delay, and timing must be met by placement.
+
+
+Timeline
+========
+
+Frames and drain
+----------------
+
+The datapath runs on one timeline of rows, each 512 advance cycles long. A timeline row is either
+a pixel row of a frame or a drain row without pixels. At a frame's timeline row t the sampler
+computes line t − 2, one well a cycle, so the frame's rows 0 and 1 produce no line. Pass 1 runs two
+lines and DELTA wells behind the sampler, and pass 2 two lines and DELTA wells behind pass 1, with
+DELTA = 64 wells. Pass 2 therefore finishes a line four rows and 128 wells after the sampler,
+plus the pipeline depth.
+
+A frame's first pixel beat is accepted only at a row boundary of the timeline, while CTRL.ENABLE
+is set and no frame is in progress. That edge is the frame start. When a frame's last row has been
+taken, the scheduler runs drain rows, which advance the whole timeline, sampler included, in whole
+rows without pixels, until pass 2 has written the frame's last line. That takes DRAIN_ROWS = 5
+rows. If the next frame's first beat is waiting at a row boundary, its rows take the place of the
+remaining drain rows and no cycle is lost. A frame that arrives after the timeline has stopped
+starts at once, and a frame that arrives during a drain waits for the end of the current drain row
+(at most 511 cycles).
+
+Advance and stalls
+------------------
+
+A bubble on either input or a drop of intensity_tready stops the whole timeline, including the
+drain. Advance is registered, so the output skid buffer holds the beats that are in flight when
+the sink stops. A gap between frames moves nothing, because the passes keep their fixed offset
+on the stopped timeline.
+
+Line count and line slots
+-------------------------
+
+One line count n advances at every timeline row, counting leading rows and drain rows as well as
+well lines. It runs on across frames and is cleared only by the core reset. Line n uses record and
+estimate macro (n / 2) mod 3 and line slot n mod 2 within it. The sampler writes line slot n while
+the passes read older slots, and because the count never restarts, one frame's last lines are not
+overwritten by the next frame's first, whatever the frame heights.
+
+Every line slot carries a line descriptor written with the line: valid (a well line, not a leading
+or drain row), a frame tag that toggles at each frame start, and the first-line and last-line
+flags. The passes decide which neighbours count and which output markers to set from the
+descriptors of the lines involved (the same frame tag and valid), never from the active R. Frames
+of different heights can therefore follow each other back to back.
+
+Record buffer frame
+-------------------
+
+A record word holds four records, so each stream of record accesses needs one word every four
+cycles. The record buffer runs a fixed four-cycle frame in which the writer, the pass-1 read and
+the pass-2 read each own one phase. No record macro can see two accesses in one cycle, even when
+the writer and a late pass-2 read fall on the same macro during the first 2·DELTA wells of an
+even line.
+
+Estimate buffer schedule
+------------------------
+
+An estimate word holds eight estimates, so the estimate buffer runs a fixed eight-cycle schedule.
+It holds y for lines S − 4 to S and pass-1 results for lines S − 6 to S − 2, where S is the
+sampler's line count. Near a line start all 12 line slots are in use. No estimate macro gets more
+than five accesses in eight cycles or more than one in a cycle. The older pixel macro takes a read
+and a write in every two beats and has no free slot, so no further access may be scheduled on the
+pixel macros.
+
+Slot table
+~~~~~~~~~~
+
+The slot table below is generated by the estimate buffer's schedule script, which writes the RTL's
+schedule from the same source. It is not edited by hand, and the testbench assertions check the
+schedule that it states.
+
+.. begin generated slot table
+
+The table has not been generated into this copy of the specification. Until the schedule script
+has run, the RTL's schedule package is the only statement of the slots.
+
+.. end generated slot table
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - instance
+     - macro
+     - contents
+   * - ``u_pixel_line_buffer/u_row0/u_ram``, ``u_row1/u_ram``
+     - 256x128
+     - pixel rows r − 1 and r − 2, one row a macro, eight 12-bit pixels in bits 95:0 of a word;
+       per two beats one read from each and one write of the new row into the older one
+   * - ``u_record_buffer/u_bank0/u_ram`` to ``u_bank2``
+     - 256x256
+     - two line slots of 128 words a macro, four records a word
+   * - ``u_estimate_buffer/u_bank0/u_ram`` to ``u_bank2``
+     - 256x128
+     - two y line slots and two pass-1 line slots of 64 words a macro, eight 16-bit estimates a
+       word
+
+All macros are single-port. The kit's behavioural model drives X on rd_out in every cycle
+without a read, so every read column loads on its own enable, one cycle after the read,
+independent of advance, and holds its value through stalls. Because the schedule is fixed, a
+macro's chip enable is raised only in its own slots and never speculatively, which is the energy
+argument of enabling only the array that holds the data (The low-power cache design for embedded
+systems, section 2; Selective way precharging for data cache energy, section 3.1).
+
+The kit's model ORs a write into the old word. Simulations use a corrected copy that the build
+makes under ``build/`` from the kit's file, and the X-on-idle behaviour is kept.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - function mode
+     - shift mode
+     - relation
+   * - ``core_clk``
+     - 0.96 ns
+     - 10 ns
+     - source of the datapath
+   * - ``fabric_clk``
+     - 2.5 ns
+     - 10 ns
+     - asynchronous to core_clk
+
+The modes are ``func`` and ``shift``, each with its own SDC in ``constraints/``. Crossings between
+the clocks go through the ``synchronizer`` wrapper or the register bridge's handshake with held
+data, and are bounded by a set_max_delay of one core period (0.96 ns).
+
+Reset synchronizers
+-------------------
+
+Each raw reset (``core_rst_n``, ``fabric_rst_n``) is synchronized in its own domain on both its
+assertion and its release, so no asynchronous edge reaches a flip-flop or an output. The
+``reset_synchronizer`` gives two registered outputs. ``port_block`` asserts first and gates every
+handshake output of the domain low. ``reset`` (active high) asserts one cycle later and resets the
+domain's logic synchronously. On release, port_block stays asserted until the cycle after reset
+releases, so the ports open only when the logic behind them is out of reset. Both are ordinary
+flip-flops off the scan chains. No other flip-flop has an asynchronous reset, because no ASAP7 scan
+flop has one, and every clock gate is open while reset is asserted.
+
+Reset lengths
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - at the function-mode clocks
+   * - ``core_rst_n``
+     - 16 core_clk cycles and 6 fabric_clk cycles, whichever is longer
+     - 15.36 ns
+   * - ``fabric_rst_n``
+     - 16 core_clk cycles and 6 fabric_clk cycles, whichever is longer
+     - 15.36 ns
+
+In its own domain a reset needs the synchronizer's stages to assert port_block, one more cycle for
+reset, one cycle for the clock gates to open, and the pipeline's clearing edge. The other domain's
+count covers the status synchronizer that tells it about the reset and the return-to-zero of a
+bridge handshake in flight. The same figures hold in shift mode, where both clocks run at 10 ns,
+so a reset is then at least 160 ns long.
+
+Reset of one domain
+-------------------
+
+A core reset alone clears CTRL.ENABLE and CTRL.COMMIT, sets the active R to 3, clears every
+counter and snapshot, the line count, the line descriptors and all pipeline state, and drops the
+beats in flight. The weight tables (staging and active) have no reset and keep their contents, as
+do all fabric-side registers. After the reset both input streams are accepted and discarded until
+software sets ENABLE again. While the fabric domain sees the core in reset, every AHB access to a
+core-side register completes with ERROR.
+
+A fabric reset alone clears the AHB slave and the fabric half of the register bridge. It does not
+touch the core, so frames in flight run on and the counters keep counting. An AHB write that had
+completed before the reset is neither lost nor repeated, because the bridge's four-phase handshake
+holds its data until the core has acknowledged it.
+
+Resets of both domains may overlap in any order. Each must still meet its own minimum length.
+
+
+Scan and clock gating
+=====================
+
+Scan flops are swapped in and stitched by location after placement. The core domain has eight
+chains (``scan_in[7:0]`` to ``scan_out[7:0]``) and the fabric domain one (``scan_in[8]`` to
+``scan_out[8]``), with ``scan_en`` and ``test_mode``. The chains of a domain are balanced in
+length. The reset synchronizers' stages stay off the chains. Shift runs at 100 MHz on both
+clocks. In the RTL scan_out is tied low, and test_mode is an unread input until it is used to hold
+the synchronizers' outputs inactive in test.
+
+Clock gates are ``ICGx*`` cells behind the ``clock_gate`` wrapper, one for each pipeline group,
+with SE driven by scan_en so that every gated flop shifts. A gate is enabled by advance, or by the
+group's own enable for the read columns, and is open while the domain's reset is asserted. Idle
+arrays and their register columns are therefore clocked only in the cycles that use them.
+
+
+Timing budgets
+==============
+
+All figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV.
+
+.. list-table:: Register-to-register stage budget at 960 ps
+   :header-rows: 1
+   :widths: 70 15
+
+   * - item
+     - ps
+   * - core_clk period
+     - 960
+   * - setup uncertainty
+     - −30
+   * - clock to output of the scan flop (SDFHx1, LVT, about 3 fF)
+     - −70
+   * - setup
+     - −25
+   * - skew between clock-tree branches
+     - −80
+   * - clock OCV on the branches that are not shared
+     - −20
+   * - left for logic and wire
+     - 735
+   * - after 5% data-path OCV (735 / 1.05)
+     - 700
+
+The RTL is pipelined for about 700 ps of logic and wire a stage. SRAM read data arrive about 240 ps
+after the clock with the 10% derate of the typical-only view, so a read column holds nothing
+ahead of its register (estimate).
+
+.. list-table:: Port budgets in function mode
+   :header-rows: 1
+
+   * - ports
+     - input delay
+     - output delay
+     - clock
+   * - ``pixel_*``, ``intensity_tready``
+     - 430 ps
+     - 385 ps
+     - core_clk
+   * - ``record_*``
+     - 500 ps
+     - 385 ps
+     - core_clk
+   * - ``intensity_*`` (other)
+     - 430 ps
+     - 385 ps
+     - core_clk
+   * - ``h*``
+     - 1.25 ns
+     - 1.25 ns
+     - fabric_clk
+
+Minimum input and output delays are 0. Ports are driven by ``BUFx2_ASAP7_75t_R`` and loaded with
+4 fF. In shift mode every port has 3 ns each way. Because the records leave only 460 ps of the
+period, their first register sits at the west pins, and every output leaves from a register near
+its pin. The HREADYOUT path from the raw fabric_rst_n pin has its own set_max_delay, with its
+reason written in the SDC.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle twice as wide as it is tall. Starting utilization is (synthesized cell
+area + macro area) / core area = 53%, counted as OpenROAD's initialize_floorplan counts it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - five 256x128 macros (16.72 x 84.0 um)
+     - 7,022 um²
+   * - three 256x256 macros (33.25 x 84.0 um)
+     - 8,379 um²
+   * - synthesized cell area (estimate until RTL freeze)
+     - 6,000 um²
+   * - core area at 53%
+     - 40,380 um²
+   * - core at 2:1
+     - 284 x 142 um (526 rows of 0.27 um)
+
+The cell area is a placeholder. The outline is recomputed from the synthesized area at RTL freeze
+and is fixed from then on.
+
+Macro band and channels
+-----------------------
+
+The eight macros stand in one band along the north edge, ordered by the data flow from west to
+east: the two pixel macros, then three pairs of one record and one estimate macro. The macros of a
+pair face each other. The western macro is mirrored so that its pins face east, and the register
+columns stand in the channel between the two. The kit places every signal pin on the macro's
+west edge, with rd_out in the lower 37 um and wd_in from 39 um to 77 um.
+
+.. list-table:: Channel widths between the macros of a pair
+   :header-rows: 1
+   :widths: 22 40 14 12
+
+   * - channel
+     - flops a row (read span and write span)
+     - cell width a row
+     - channel
+   * - pixel pair
+     - 2 read, 2 write with hold buffers
+     - 3.6 um
+     - 10 um
+   * - record and estimate pair
+     - 2.8 read, 2.8 write with hold buffers
+     - 5.0 um
+     - 12 um
+
+A 256x256 macro has a pin every 0.144 um, so its 256 read bits span 136 rows of 0.27 um and need
+two scan flops (1.35 um each) in every row. A 256x128 macro has a pin every 0.288 um and needs
+about one. The write span adds the hold delay cells (about 0.43 um a bit) that the 50 ps hold at
+the SRAM inputs needs. The channel is sized for 60% cell density to leave room for routing and
+hold fixing, plus a 1 um halo on each macro. The band then holds 183 um of macros and 46 um of
+channels, and the remaining 55 um give about 11 um at each edge and between groups. South of the
+band, 57 um of rows hold the sampler's adder tree under the pixel pair, the passes under the
+record and estimate pairs, the AHB slave and bridge in the southwest, and the output stream at
+the east edge.
+
+The slice script places the read-data and write-data registers of the sampler and both passes in
+bit-ordered columns, with the register for bit k in the row nearest to the pin for bit k. They are
+fixed before the rest of the logic is placed around them. No scripted register may be more than
+2 um from its slot in the routed database.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - west
+     - ``pixel_*``, ``record_*``
+   * - east
+     - ``intensity_*``
+   * - south
+     - ``h*``, ``fabric_clk``, ``fabric_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+   * - southwest corner
+     - ``core_clk``, ``core_rst_n``
+
+Signals route through M7. The pin script finds the ports by name and spreads each group along
+its edge in bit order.
+
+Power grid and IR drop
+----------------------
+
+The grid uses M1 and M2 rails under every row, M5 and M6 straps, and a mesh on M8 and M9 with the
+block's supply pins on M9. M7 carries only the via landings of the grid. The macros' supply pins on
+M4 are reached by M5 straps over each macro. The static drop is judged at SS (0.63 V) against 3%
+per rail, which is 18.9 mV, with 3 mW for each 256x128 and 5 mW for each 256x256 macro added to
+the kit model's own power.
+
+.. list-table:: Static IR-drop estimate
+   :header-rows: 1
+   :widths: 60 20
+
+   * - item
+     - value
+   * - macro power at the stated figures (5 x 3 mW + 3 x 5 mW)
+     - 30 mW
+   * - kit model's own macro power (about 2.8 mW each)
+     - 22 mW
+   * - standard cells and clock tree (estimate before the power run)
+     - 20 mW
+   * - total current at 0.63 V
+     - 115 mA
+   * - worst macro (256x256 at 7.8 mW), current a net
+     - 12.4 mA
+   * - via stacks M9 to M5 over that macro (24 mesh crossings, four vias a cut)
+     - 4.5 mV
+   * - M5 and M6 spreading between stacks
+     - 1 mV
+   * - cell rows (1.5 uA/um on M1 and M2, straps 10 um apart)
+     - 0.5 mV
+   * - estimated worst drop a rail
+     - 6 mV (32% of the limit)
+
+The block is fed over the full length of its M9 pins, so the drop along M9 is small. The mesh
+carries the largest current over the 256x256 macros, which is where the sign-off run is expected
+to report the worst drop.
+
+Clock tree
+----------
+
+core_clk enters at the southwest corner, from the registration block's tree, and most flops and
+all eight macros lie north and east of it. The trunk runs on M7 with large SLVT buffers from the
+pin to the centre of the core, and a balanced tree below it also balances the gated branches. Each
+SRAM clock pin (25 fF, as much as 54 flop clock pins) gets its own buffer on the parent of its
+column's leaf, so the macros are balanced with their columns.
+
+.. list-table:: Insertion delay estimate at the slow corner
+   :header-rows: 1
+   :widths: 60 15
+
+   * - segment
+     - ps
+   * - trunk, 213 um on M7, four BUFx12f SLVT stages
+     - 100
+   * - clock gate (ICGx2, 12 fF)
+     - 45
+   * - balanced tree, four LVT stages to the leaf buffers
+     - 160
+   * - leaf nets
+     - 15
+   * - total
+     - 320
+
+The estimate leaves 30 ps under the 350 ps cap, and the cap keeps this block balanced with the
+registration block. Skew must be at most 80 ps. Both are measured over every flip-flop and SRAM
+clock pin. Hold at the SRAM inputs (50 ps at every corner in the kit's model) is met by delay
+cells between the write column and the pins, never by skewing the macro clock. SLVT cells are at
+most 25% of all cells, and LVT is the default.
+
+
+Verification plan
+=================
+
+The testbench is self-checking and drives the top level from the test cases that the reference
+model writes (``python3 model/extractor_model.py cases --out tests/cases``). Each case gives the
+pixel and record beats, the frame heights and weights, the expected output beats and the expected
+counters. The testbench compares every output beat, in order, with the expected beats and reads
+the counters back over AHB after a SNAPSHOT. Simulations use the corrected SRAM models with the
+kit's X-on-idle behaviour.
+
+Testbench runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 34
+
+   * - run
+     - stimulus
+     - checks
+   * - workload
+     - three back-to-back frames (R = 12), every stream valid and ready
+     - output and counters against the model; pixels_per_cycle = 4.0 and input_stall_cycles = 0;
+       activity for the power run
+   * - heights
+     - frames of R = 3, 4, 9 and 10 back to back, each with its own weights, staged and committed
+       during the previous frame
+     - output against the model, so each frame uses exactly its own R and weights
+   * - gaps
+     - gaps of 1, 600 and 3,000 cycles between frames, and a frame that starts during a drain
+     - output against the model; a frame waits at most 511 cycles for its row boundary
+   * - bubbles
+     - random bubbles on both inputs and random drops of intensity_tready
+     - output against the model with the SRAMs driving X when idle
+   * - core_reset
+     - core resets of the minimum length at random points in mid-traffic, with and without
+       staging writes pending, then the restart sequence
+     - no beat taken or offered while port_block is asserted; ENABLE, COMMIT and counters clear;
+       core-side accesses give ERROR during the reset; the next frames match the model
+   * - fabric_reset
+     - fabric resets of the minimum length in mid-traffic and in each cycle of a bridge transfer
+     - frames run on unchanged; no completed write lost or repeated; an access in the first cycle
+       after the release completes
+   * - resets
+     - both resets alone and together at the minimum length, from all-ones and random start
+       states, released in each cycle of a bridge transfer
+     - no control output unknown after reset; an AHB write and read in the first cycle after each
+       reset, checked by read-back
+   * - markers
+     - junk before tuser on both streams, misplaced tuser and tlast, phases of PHASES or more
+     - output and PROTOCOL_ERRORS and RECORD_ERRORS against the model
+   * - registers
+     - every register, access size and alignment, unmapped offsets, writes to read-only
+       registers, staging writes while COMMIT is set, R below 3, SNAPSHOT
+     - responses and read-back as the interface specification gives them
+   * - edges
+     - saturation at 0, full and empty masks, neighbours off the strip and the frame, maximum
+       pixels and weights, R = 5
+     - output against the model
+
+The workload run prints ``FIGURE pixels_per_cycle``, which is four times the pixel beats accepted
+divided by the cycles from the first to the last accepted beat, both counted, and
+``FIGURE input_stall_cycles``, the cycles of that window with pixel_tvalid high and pixel_tready
+low.
+
+Assertions
+----------
+
+The testbench and the RTL's assertions check the following in every run:
+
+- no record or estimate word is read before it is written or after it is overwritten
+- no macro gets two accesses in one cycle, and the estimate and record accesses follow the slot
+  table
+- every read column loads only in the cycle after its read
+- no stream handshake output is high while its domain's port_block is asserted
+- tdata, tuser and tlast of the intensity stream are stable while tvalid is high and tready low
+- advance never falls inside a frame or between back-to-back frames while every stream is valid
+  and ready
+- HREADYOUT is low from the release of fabric_rst_n until the fabric reset releases
+
+Own scripts
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - script
+     - measures
+   * - slot report
+     - each scripted register's distance from its slot on the routed database (at most 2 um)
+   * - insertion and skew
+     - core_clk insertion delay (at most 350 ps) and skew (at most 80 ps) over every flip-flop
+       and SRAM clock pin, at every corner
+   * - utilization and Vt share
+     - starting utilization (53%) and the SLVT share of all cells (at most 25%)
+   * - clock-pin slew
+     - slew at every pin of the clock tree (buffers, gates and clock pins) at every corner and
+       mode, where the SDC limits clock-path slew
+   * - scan-shift flush
+     - a pattern shifted through every chain in shift mode arrives intact at its scan_out
+   * - four-state reset check
+     - a short Icarus simulation from an unknown state in which no control output is unknown
+       after the resets
