@@ -1,0 +1,201 @@
+// AHB-Lite slave
+
+module ahb_slave (
+  input  logic        fabric_clk,
+  input  logic        fabric_rst_n,
+
+  input  logic        hsel,
+  input  logic [11:0] haddr,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [1:0]  htrans,
+  input  logic [31:0] hwdata,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic        hready,
+  output logic        hreadyout,
+  output logic [31:0] hrdata,
+  output logic        hresp,
+
+  output logic        bridge_request,
+  output logic        bridge_write,
+  output logic [11:2] bridge_address,
+  output logic [15:0] bridge_write_data,
+  input  logic        bridge_acknowledge,
+  input  logic        bridge_error,
+  input  logic [31:0] bridge_read_data
+);
+
+  localparam logic [31:0] IDENTIFIER = 32'h4349_4501;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    BRIDGE_WAIT,
+    BRIDGE_DONE,
+    ERROR_SECOND
+  } state_t;
+
+  logic        port_block;
+  logic        reset;
+  logic        acknowledge_synced;
+  state_t      state;
+
+  logic        access_valid;
+  logic        access_write;
+  logic [11:2] access_address;
+  logic        access_aligned;
+  logic        access_identifier;
+  logic        local_read;
+  logic        local_error;
+  logic        bridge_access;
+  logic        bridge_start;
+  logic        bridge_complete;
+
+  logic        response_error;
+  logic [31:0] response_data;
+  logic        ready;
+  logic        error;
+
+  // Fabric reset
+  reset_synchronizer u_reset_synchronizer (
+    .clk        (fabric_clk),
+    .reset_n    (fabric_rst_n),
+    .port_block (port_block),
+    .reset      (reset)
+  );
+
+  // Acknowledge from the core side
+  synchronizer u_acknowledge_synchronizer (
+    .clk      (fabric_clk),
+    .data_in  (bridge_acknowledge),
+    .data_out (acknowledge_synced)
+  );
+
+  // Capture the address phase.
+  // These flops have no reset, so an address phase taken at the first edge after fabric_rst_n
+  // rises survives the synchronized reset that is still asserted. While fabric_rst_n is low,
+  // hreadyout is high and masters drive IDLE, which clears access_valid.
+  always_ff @(posedge fabric_clk) begin
+    if (hready) begin
+      access_valid   <= hsel && htrans[1];
+      access_write   <= hwrite;
+      access_address <= haddr[11:2];
+      access_aligned <= hsize == 3'b010 && haddr[1:0] == 2'b00;
+    end
+  end
+
+  // Decode the access
+  assign access_identifier = access_address == '0;
+  assign local_read        = access_aligned && access_identifier && !access_write;
+  assign local_error       = !access_aligned || (access_identifier && access_write);
+  assign bridge_access     = access_aligned && !access_identifier;
+
+  // Start a bridge transfer only after the acknowledge of the previous one has fallen
+  assign bridge_start    = state == IDLE && access_valid && bridge_access && !port_block
+                           && !acknowledge_synced;
+  assign bridge_complete = state == BRIDGE_WAIT && acknowledge_synced;
+
+  // Data phase
+  always_ff @(posedge fabric_clk) begin
+    if (reset) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (access_valid && local_error && !port_block) begin
+            state <= ERROR_SECOND;
+          end else if (bridge_start) begin
+            state <= BRIDGE_WAIT;
+          end
+        end
+        BRIDGE_WAIT: begin
+          if (acknowledge_synced) begin
+            state <= BRIDGE_DONE;
+          end
+        end
+        BRIDGE_DONE: begin
+          if (response_error) begin
+            state <= ERROR_SECOND;
+          end else begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Raise and drop the request.
+  // port_block clears the request one edge before the logic reset and holds it low one edge
+  // after, so that a request dropped by a fabric reset has settled through the core side before
+  // the next one can rise. The minimum fabric reset length relies on this.
+  always_ff @(posedge fabric_clk) begin
+    if (port_block) begin
+      bridge_request <= 1'b0;
+    end else if (bridge_start) begin
+      bridge_request <= 1'b1;
+    end else if (bridge_complete) begin
+      bridge_request <= 1'b0;
+    end
+  end
+
+  // Hold the request data
+  always_ff @(posedge fabric_clk) begin
+    if (bridge_start) begin
+      bridge_write      <= access_write;
+      bridge_address    <= access_address;
+      bridge_write_data <= hwdata[15:0];
+    end
+  end
+
+  // Take the response once the acknowledge is synchronized
+  always_ff @(posedge fabric_clk) begin
+    if (bridge_complete) begin
+      response_error <= bridge_error;
+      response_data  <= bridge_read_data;
+    end
+  end
+
+  // Response before the reset gating
+  always_comb begin
+    ready = 1'b1;
+    error = 1'b0;
+    case (state)
+      IDLE: begin
+        if (access_valid) begin
+          ready = local_read;
+          error = local_error;
+        end
+      end
+      BRIDGE_WAIT: begin
+        ready = 1'b0;
+      end
+      BRIDGE_DONE: begin
+        ready = !response_error;
+        error = response_error;
+      end
+      default: begin
+        error = 1'b1;
+      end
+    endcase
+  end
+
+  // Drive the bus.
+  // The raw fabric_rst_n forces hreadyout high and hresp OKAY without waiting for a clock edge,
+  // as AHB-Lite requires during reset. This input-to-output path is bounded by set_max_delay.
+  assign hreadyout = !fabric_rst_n || (!port_block && ready);
+  assign hresp     = fabric_rst_n && !port_block && error;
+
+  always_comb begin
+    if (state == BRIDGE_DONE) begin
+      hrdata = response_data;
+    end else if (access_valid && local_read) begin
+      hrdata = IDENTIFIER;
+    end else begin
+      hrdata = '0;
+    end
+  end
+
+endmodule
