@@ -49,14 +49,14 @@ in the extractor specification, section Verification plan.
      - serious
      - Every clock gate is open while the synchronized reset is asserted, and the minimum reset
        length covers it.
-     - resets run from all-ones and random states; four-state reset check; core_reset run
+     - both_resets run from all-ones and random states; four-state reset check; core_reset run
    * - DR-5
      - An AHB write in the first cycle after fabric_rst_n rose was dropped while the synchronizer
        was still in reset, yet answered OKAY.
      - serious
      - The address phase is captured in flops without reset, and HREADYOUT is held low from the
        release until the synchronized reset releases.
-     - resets and fabric_reset runs (first-cycle write and read-back)
+     - both_resets and fabric_reset runs (first-cycle write and read-back)
    * - DR-6
      - The handshake outputs came from synchronously reset flops, so a beat was accepted at the
        first edge after core_rst_n fell and then lost.
@@ -155,4 +155,4 @@ in the extractor specification, section Verification plan.
      - The reset is synchronized on both edges. A registered port_block gates the handshake
        outputs before the logic reset asserts, and that latency is counted in the minimum
        reset length.
-     - core_reset, fabric_reset and resets runs; handshake assertions
+     - core_reset, fabric_reset and both_resets runs; handshake assertions

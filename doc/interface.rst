@@ -212,7 +212,9 @@ Frames at the ports
 Pixel frames
 ------------
 
-A beat with tuser starts a frame when no frame is in progress and ENABLE is set. It is accepted
+Both inputs take beats into a three-entry buffer at the pins, and tready is registered, so it falls
+only when that buffer is full. A beat with tuser starts a frame when no frame is in progress and
+ENABLE is set. It is accepted
 only at a row boundary of the timeline and waits until then, which is at most 511 cycles after a
 drain and none between back-to-back frames. The frame uses the active R and weights, which load
 from staging at the frame start if COMMIT is set. From there the block counts positions itself
@@ -226,11 +228,12 @@ between frames is accepted and discarded, tuser or not.
 Record frames
 -------------
 
-Records are taken only when the sampler needs them, one per well of lines 0 to R − 3, in order.
-For a frame's first well, records without tuser are accepted, discarded and counted as protocol
-errors until one with tuser arrives, and that one is used. While ENABLE is clear and no frame is
-in progress, records are accepted and discarded without counting. Records beyond a frame's last
-line wait with record_tready low until the next frame needs them.
+Records are used one per well of lines 0 to R − 3, in order. Between a frame's last record and
+the next frame's first, records without tuser are accepted and discarded at once, and each counts
+a protocol error. A record with tuser waits at the head of the input buffer, with record_tready low
+once the buffer is full, until the sampler needs the frame's first well. While ENABLE is clear and
+no pixel frame is in progress, every record is accepted and discarded without counting, tuser or
+not.
 
 Output order
 ------------
@@ -281,14 +284,16 @@ Where requests meet
    * - mask bit set toward a neighbour outside the strip or the frame
      - ignored; the neighbour contributes nothing
    * - SNAPSHOT in a cycle with counter events
-     - the copy holds every event of earlier cycles; an event of the same cycle may or may not be
-       included, and is in the counter for the next SNAPSHOT
+     - the copy holds the events of every earlier cycle; an event of the cycle in which the core
+       applies the SNAPSHOT is left for the next one
    * - counter at 2\ :sup:`32` − 1 and one more event
      - wraps to 0
    * - AHB access to a core-side register while the core is in reset
-     - ERROR; an access to ID completes normally
+     - ERROR, decided by the core side while its port_block is asserted; an access to ID
+       completes normally
    * - access waiting on the bridge when the core reset arrives
-     - ERROR; a write may have been applied before the reset cleared it
+     - OKAY if the core performed it before port_block asserted, else ERROR; a CTRL write that
+       completed OKAY is then cleared by the reset, a staging write is kept
    * - fabric reset during a bridge transfer
      - a write whose response had completed is applied exactly once; an interrupted write is
        applied once or not at all
@@ -337,7 +342,9 @@ After a core reset
 ------------------
 
 A core reset clears ENABLE, COMMIT, the counters, the snapshots and all pipeline state, and sets
-the active R to 3. The weight tables and the staged values keep their contents. Both input
+the active R to 3. The weight tables (staging and active) and the staged R have no reset and keep
+their contents. After power-up they are unknown, so software must write FRAME_HEIGHT and every
+weight before the first COMMIT. Both input
 streams are then accepted and discarded, without counting, until ENABLE is set. To restart:
 
 1. Stop both sources at a frame boundary, or reset them.
@@ -345,9 +352,17 @@ streams are then accepted and discarded, without counting, until ENABLE is set. 
 3. Write CTRL = 0x3 (ENABLE and COMMIT).
 4. Restart both sources at the first beat of the same frame.
 
-The first access after the reset to a core-side register completes with ERROR until the fabric
-domain sees the core out of reset, two fabric_clk edges after the core logic reset releases. From
-then on accesses complete normally.
+An access to a core-side register is judged by the core side in the cycle that performs it. Its
+request leaves the fabric side one fabric_clk cycle after the address phase and is performed four
+core_clk edges after it reaches the core, 5.4 ns to 7.3 ns after the address phase at the
+function-mode clocks. The core's port_block asserts at most 3.9 ns after core_rst_n falls and
+releases at most 4.8 ns after it rises. Therefore:
+
+- an access whose address phase is taken at or after the rise of core_rst_n completes normally,
+  even in the first fabric_clk cycle
+- an access taken at or after the fall and more than 4.5 ns before the rise completes with ERROR
+- around either edge of core_rst_n an access may complete either way, and OKAY always means that
+  it took effect
 
 After a fabric reset
 --------------------

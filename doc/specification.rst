@@ -134,9 +134,10 @@ is set and no frame is in progress. That edge is the frame start. When a frame's
 taken, the scheduler runs drain rows, which advance the whole timeline, sampler included, in whole
 rows without pixels, until pass 2 has written the frame's last line. That takes DRAIN_ROWS = 5
 rows. If the next frame's first beat is waiting at a row boundary, its rows take the place of the
-remaining drain rows and no cycle is lost. A frame that arrives after the timeline has stopped
-starts at once, and a frame that arrives during a drain waits for the end of the current drain row
-(at most 511 cycles).
+remaining drain rows and no cycle is lost. The previous frame's last lines then advance with the
+new frame's rows, so they wait while its pixels stall. A frame that arrives after the timeline has
+stopped starts within two cycles, and a frame that arrives during a drain waits for the end of
+the current drain row (at most 511 cycles).
 
 Advance and stalls
 ------------------
@@ -150,14 +151,15 @@ Line count and line slots
 -------------------------
 
 One line count n advances at every timeline row, counting leading rows and drain rows as well as
-well lines. It runs on across frames and is cleared only by the core reset. Line n uses record and
-estimate macro (n / 2) mod 3 and line slot n mod 2 within it. The sampler writes line slot n while
+well lines. It runs on across frames and is cleared only by the core reset. It counts modulo 24,
+which covers both the macro rotation of six lines and the descriptor ring of eight. Line n uses
+record and estimate macro (n / 2) mod 3 and line slot n mod 2 within it. The sampler writes line slot n while
 the passes read older slots, and because the count never restarts, one frame's last lines are not
 overwritten by the next frame's first, whatever the frame heights.
 
-Every line slot carries a line descriptor written with the line: valid (a well line, not a leading
-or drain row), a frame tag that toggles at each frame start, and the first-line and last-line
-flags. The passes decide which neighbours count and which output markers to set from the
+A ring of eight line descriptors, indexed by n mod 8, is written as each row starts. A descriptor
+holds valid (a well line, not a leading or drain row), a frame tag that toggles at each frame
+start, the line's parity, and the first-line and last-line flags. The passes decide which neighbours count and which output markers to set from the
 descriptors of the lines involved (the same frame tag and valid), never from the active R. Frames
 of different heights can therefore follow each other back to back.
 
@@ -189,8 +191,41 @@ schedule that it states.
 
 .. begin generated slot table
 
-The table has not been generated into this copy of the specification. Until the schedule script
-has run, the RTL's schedule package is the only statement of the slots.
+The slots below were printed by ``python3 model/schedule.py`` from the schedule constants of
+``rtl/extractor_pkg.sv``. A slot is the pass-1 well index mod 8 in the cycle of the access, and
+a stream named +d or −d reads line h + d or h − d around the pass's line h.
+
+.. table:: Estimate buffer slots
+
+   ====  ==========================================================
+   slot  accesses
+   ====  ==========================================================
+   0     none
+   1     pass 2 reads −2, 0 and +2
+   2     sampler y write, pass 1 write
+   3     pass 1 reads −1 and +1
+   4     none
+   5     pass 1 reads −2, 0 and +2
+   6     none
+   7     pass 2 reads −1 and +1
+   ====  ==========================================================
+
+.. table:: Record buffer phases
+
+   =====  ===============
+   phase  access
+   =====  ===============
+   0      pass 2 read
+   1      pass 1 read
+   2      record write
+   3      none
+   =====  ===============
+
+Accesses that share a slot fall on different macros, because lines two apart, and the two lines
+either side of a line, never share a macro. The script checks every line state of the six-line
+rotation: at most five accesses per estimate
+macro in eight cycles, no macro with two accesses in a cycle or two reads in consecutive cycles,
+and every read finding the word it needs.
 
 .. end generated slot table
 
@@ -279,11 +314,38 @@ Reset lengths
      - 16 core_clk cycles and 6 fabric_clk cycles, whichever is longer
      - 15.36 ns
 
-In its own domain a reset needs the synchronizer's stages to assert port_block, one more cycle for
-reset, one cycle for the clock gates to open, and the pipeline's clearing edge. The other domain's
-count covers the status synchronizer that tells it about the reset and the return-to-zero of a
-bridge handshake in flight. The same figures hold in shift mode, where both clocks run at 10 ns,
-so a reset is then at least 160 ns long.
+The lengths are set by what each reset must clear, counted in edges after the raw pin falls:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - step
+     - core reset
+     - fabric reset
+   * - two synchronizer stages, plus one edge if the first stage resolves late
+     - 3 core edges
+     - 3 fabric edges
+   * - port_block asserts, then reset one edge later
+     - edge 3 and 4
+     - edge 3 and 4
+   * - clock gates open with reset, gated flops clear
+     - edge 5
+     - edge 5
+   * - request to the core dropped by port_block (fabric edge 3), seen by the core side's
+       handshake flops, which have no reset, and acknowledge dropped
+     - none
+     - about 6 core edges
+   * - worst case at the function-mode clocks
+     - 6 x 0.96 = 5.8 ns
+     - 3 x 2.5 + 6 x 0.96 = 13.3 ns
+
+The stated minimum of 15.36 ns covers both with margin. The core reset needs no fabric_clk cycles
+of its own, because the core side answers every access with ERROR while it is blocked, and its
+fabric_clk count only keeps the two rules alike. A low pulse seen at a single edge of the
+synchronized reset closes the ports for one cycle and resets nothing, so every pulse must meet the
+minimum. The same counts hold in shift mode, where both clocks run at 10 ns, so a reset is then at
+least 160 ns long.
 
 Reset of one domain
 -------------------
@@ -292,8 +354,8 @@ A core reset alone clears CTRL.ENABLE and CTRL.COMMIT, sets the active R to 3, c
 counter and snapshot, the line count, the line descriptors and all pipeline state, and drops the
 beats in flight. The weight tables (staging and active) have no reset and keep their contents, as
 do all fabric-side registers. After the reset both input streams are accepted and discarded until
-software sets ENABLE again. While the fabric domain sees the core in reset, every AHB access to a
-core-side register completes with ERROR.
+software sets ENABLE again. The core side of the register bridge keeps running, and it answers every
+access that it performs while its port_block is asserted with ERROR.
 
 A fabric reset alone clears the AHB slave and the fabric half of the register bridge. It does not
 touch the core, so frames in flight run on and the counters keep counting. An AHB write that had
@@ -586,7 +648,7 @@ Testbench runs
      - fabric resets of the minimum length in mid-traffic and in each cycle of a bridge transfer
      - frames run on unchanged; no completed write lost or repeated; an access in the first cycle
        after the release completes
-   * - resets
+   * - both_resets
      - both resets alone and together at the minimum length, from all-ones and random start
        states, released in each cycle of a bridge transfer
      - no control output unknown after reset; an AHB write and read in the first cycle after each
