@@ -111,6 +111,8 @@ module ahb_slave (
         BRIDGE_WAIT: begin
           if (acknowledge_synced) begin
             state <= BRIDGE_DONE;
+          end else if (!bridge_request) begin
+            state <= IDLE;
           end
         end
         BRIDGE_DONE: begin
@@ -130,7 +132,9 @@ module ahb_slave (
   // Raise and drop the request.
   // port_block clears the request one edge before the logic reset and holds it low one edge
   // after, so that a request dropped by a fabric reset has settled through the core side before
-  // the next one can rise. The minimum fabric reset length relies on this.
+  // the next one can rise. The minimum fabric reset length relies on this. A reset pulse too
+  // short to assert the logic reset still drops the request, and the data phase then leaves
+  // BRIDGE_WAIT rather than wait for an acknowledge that will not come.
   always_ff @(posedge fabric_clk) begin
     if (port_block) begin
       bridge_request <= 1'b0;
