@@ -85,7 +85,7 @@ module ahb_slave (
   end
 
   // Decode the access
-  assign access_identifier = access_address == '0;
+  assign access_identifier = access_address == extractor_pkg::ID_OFFSET[11:2];
   assign local_read        = access_aligned && access_identifier && !access_write;
   assign local_error       = !access_aligned || (access_identifier && access_write);
   assign bridge_access     = access_aligned && !access_identifier;

@@ -38,12 +38,12 @@ module register_bridge #(
   input  logic        event_record_phase_error
 );
 
-  // Word addresses (byte offset / 4)
-  localparam logic [11:2] CONTROL_ADDRESS      = 10'h001;
-  localparam logic [11:2] FRAME_HEIGHT_ADDRESS = 10'h002;
-  localparam logic [11:2] STATUS_ADDRESS       = 10'h003;
-  localparam logic [11:2] COUNTER_ADDRESS      = 10'h004;
-  localparam logic [11:2] WEIGHT_ADDRESS       = 10'h040;
+  // Word addresses; the counters follow WELLS_OUT in register order
+  localparam logic [11:2] CONTROL_ADDRESS      = extractor_pkg::CTRL_OFFSET[11:2];
+  localparam logic [11:2] FRAME_HEIGHT_ADDRESS = extractor_pkg::FRAME_HEIGHT_OFFSET[11:2];
+  localparam logic [11:2] STATUS_ADDRESS       = extractor_pkg::STATUS_OFFSET[11:2];
+  localparam logic [11:2] COUNTER_ADDRESS      = extractor_pkg::WELLS_OUT_OFFSET[11:2];
+  localparam logic [11:2] WEIGHT_ADDRESS       = extractor_pkg::WEIGHT_OFFSET[11:2];
 
   localparam int COUNTERS = 6;
   localparam int WEIGHTS  = PHASES * 9;
