@@ -6,6 +6,7 @@ module ahb_slave (
 
   input  logic        hsel,
   input  logic [11:0] haddr,
+  // Only hwdata[15:0] reaches a register, and SEQ is taken as NONSEQ
   // verilator lint_off UNUSEDSIGNAL
   input  logic [1:0]  htrans,
   input  logic [31:0] hwdata,

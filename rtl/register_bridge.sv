@@ -83,10 +83,10 @@ module register_bridge #(
   );
 
   // Sequence one access per request.
-  // The handshake flops have no reset, so a core reset neither drops nor repeats a request that
-  // the fabric side has raised. The access is applied only while core_port_block is low, and
-  // answered with ERROR otherwise, so an OKAY response always means the access took effect.
-  // They settle from the fabric side, whose reset drops the request.
+  // The handshake flops have no reset, so a core reset neither drops nor repeats a request. They
+  // return to idle when the fabric side drops its request, which its own reset does. An access is
+  // applied only while core_port_block is low and answered with ERROR otherwise, so an OKAY
+  // response always means that the access took effect.
   assign take = request_synced && !bridge_acknowledge && !captured && !performing;
 
   always_ff @(posedge core_clk) begin
