@@ -161,11 +161,6 @@ module line_scheduler
       end
     end else if (advance && step == 9'd0) begin
       descriptors[line_count[2:0]].valid <= line_row;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance && step == 9'd0) begin
       descriptors[line_count[2:0]].tag   <= tag;
       descriptors[line_count[2:0]].odd   <= line_odd;
       descriptors[line_count[2:0]].first <= frame_row == 16'd2;
