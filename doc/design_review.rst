@@ -49,7 +49,7 @@ in the extractor specification, section Verification plan.
      - serious
      - Every clock gate is open while the synchronized reset is asserted, and the minimum reset
        length covers it.
-     - both_resets run from all-ones and random states; four-state reset check; core_reset run
+     - both_resets run from a random start; four-state reset check; core_reset run
    * - DR-5
      - An AHB write in the first cycle after fabric_rst_n rose was dropped while the synchronizer
        was still in reset, yet answered OKAY.

@@ -198,12 +198,14 @@ changes nothing when:
 - it writes ID, STATUS or a counter
 - it writes FRAME_HEIGHT with a value below 3
 - it writes FRAME_HEIGHT or a weight while COMMIT is set
-- it reaches a core-side register while the core is in reset
+- the core side performs it while the core's port_block is asserted (see After a core reset)
 
-ID completes without wait states. Every access to a core-side register waits for the register
-bridge, which crosses into core_clk and back, and completes only after the core has applied a
-write or captured a read. Read data of a core-side register is the value at the core edge that
-captured the read.
+A read of ID completes without wait states, and so do the ERROR responses to a bad size, a bad
+alignment or a write to ID. Every other access waits for the register bridge, which crosses into
+core_clk and back, and completes only after the core has applied the write or taken the read
+data, in the core cycle that performs it. Such an access takes about six fabric_clk cycles at the
+function-mode clocks, and one that follows another closely also waits for the previous handshake
+to return to zero. A master must accept any number of wait states.
 
 
 Frames at the ports
@@ -214,9 +216,8 @@ Pixel frames
 
 Both inputs take beats into a three-entry buffer at the pins, and tready is registered, so it falls
 only when that buffer is full. A beat with tuser starts a frame when no frame is in progress and
-ENABLE is set. It is accepted
-only at a row boundary of the timeline and waits until then, which is at most 511 cycles after a
-drain and none between back-to-back frames. The frame uses the active R and weights, which load
+ENABLE is set. It is accepted only at a row boundary of the timeline and waits until then, which
+is at most 511 cycles after a drain and none between back-to-back frames. The frame uses the active R and weights, which load
 from staging at the frame start if COMMIT is set. From there the block counts positions itself
 (512 beats a row, R rows) and ignores the markers, except that a misplaced marker counts a
 protocol error. A frame that has started always runs to its end.
@@ -266,13 +267,15 @@ Where requests meet
    * - COMMIT written while already set
      - no change
    * - a frame's first beat while ENABLE is clear
-     - accepted and discarded with the rest of that frame, with no error counted
+     - accepted and discarded, like every later beat while ENABLE stays clear, with no error
+       counted
    * - ENABLE cleared during a frame
      - the frame runs to its end on both streams and out; later beats are discarded
    * - ENABLE set while a source is inside a frame
      - beats without tuser are discarded and counted until a beat with tuser starts a frame
    * - frame start during a drain
-     - waits for the end of the drain row; the previous frame's results leave first, in order
+     - waits for the end of the drain row; the new frame's rows replace the remaining drain
+       rows, and the previous frame's results leave first, in order, as those rows advance
    * - tuser on a beat other than a frame's first
      - one protocol error; the frame goes on by the block's own count
    * - tlast missing or misplaced
@@ -295,8 +298,9 @@ Where requests meet
      - OKAY if the core performed it before port_block asserted, else ERROR; a CTRL write that
        completed OKAY is then cleared by the reset, a staging write is kept
    * - fabric reset during a bridge transfer
-     - a write whose response had completed is applied exactly once; an interrupted write is
-       applied once or not at all
+     - a write whose response had completed is applied exactly once; a transfer cut by the
+       reset is aborted with the bus, whose master is reset too, and its write is applied once
+       or not at all
 
 
 Resets at the ports
@@ -310,7 +314,9 @@ asserts before the domain's logic reset and releases after it. While port_block 
 domain's handshake outputs are low: pixel_tready, record_tready and intensity_tvalid for the core,
 and the AHB rules below for the fabric. No port accepts or offers a transfer while the logic behind
 it is in reset. Beats taken before port_block asserts belong to traffic that the reset aborts and
-are discarded. No handshake output changes between clock edges because of a reset.
+are discarded. No stream handshake output changes between clock edges because of a reset. Edges
+below are rising edges of the domain's clock, counted from the first that samples the new level
+of the pin; a first synchronizer stage that resolves late adds one.
 
 .. list-table::
    :header-rows: 1
@@ -319,17 +325,15 @@ are discarded. No handshake output changes between clock edges because of a rese
    * - event
      - outputs
    * - core_rst_n falls
-     - port_block asserts at the third rising core_clk edge; from that edge pixel_tready,
-       record_tready and intensity_tvalid are low
+     - port_block asserts at the third edge and the logic reset at the fourth; from the third
+       edge pixel_tready, record_tready and intensity_tvalid are low
    * - core_rst_n rises
-     - the logic reset releases at the third rising core_clk edge and port_block one edge
-       later; pixel_tready and record_tready then go high (ENABLE is clear), intensity_tvalid
-       stays low
+     - the logic reset releases at the third edge and port_block at the fourth; pixel_tready
+       and record_tready then go high (ENABLE is clear), intensity_tvalid stays low
    * - fabric_rst_n low
-     - hreadyout high and hresp OKAY; transfers are ignored
+     - hreadyout high and hresp OKAY at once, without a clock edge; transfers are ignored
    * - fabric_rst_n rises
-     - hreadyout low until the fabric logic reset releases at the third rising fabric_clk edge
-       and port_block one edge later
+     - hreadyout low at once, until port_block releases at the fourth fabric_clk edge
 
 Minimum lengths
 ---------------
@@ -344,8 +348,8 @@ After a core reset
 A core reset clears ENABLE, COMMIT, the counters, the snapshots and all pipeline state, and sets
 the active R to 3. The weight tables (staging and active) and the staged R have no reset and keep
 their contents. After power-up they are unknown, so software must write FRAME_HEIGHT and every
-weight before the first COMMIT. Both input
-streams are then accepted and discarded, without counting, until ENABLE is set. To restart:
+weight before the first COMMIT. Both input streams are accepted and discarded, without counting,
+until ENABLE is set. To restart:
 
 1. Stop both sources at a frame boundary, or reset them.
 2. Write FRAME_HEIGHT and any weights that change.
@@ -370,5 +374,5 @@ After a fabric reset
 An access whose address phase falls in the first fabric_clk cycle after fabric_rst_n rises is
 captured, because the address phase is held in flops without reset. It is completed with wait
 states once the fabric logic reset releases, so a write takes effect and a read returns the
-register's value. The core runs on through a fabric reset, and the fabric-side copy of the core
-reset state is taken again before the first access completes.
+register's value. The core runs on through a fabric reset, and the core side of the bridge returns
+to idle when the reset drops the request.
