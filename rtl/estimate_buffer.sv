@@ -77,8 +77,10 @@ module estimate_buffer
       address  = ({8{hit_y}} & {HALF_Y, y_write_line[0], y_write_word})
                | ({8{hit_pass}} & {HALF_PASS, pass_write_line[0], pass_write_word});
       for (int stream = 0; stream < 10; stream++) begin
-        address = address | ({8{read[stream] && macro_of(read_line[stream]) == 2'(macro)}}
-                             & {read_half[stream], read_line[stream][0], read_word[stream]});
+        logic [4:0] line_value;
+        line_value = read_line[stream];
+        address    = address | ({8{read[stream] && macro_of(line_value) == 2'(macro)}}
+                                & {read_half[stream], line_value[0], read_word[stream]});
       end
       request_address[macro] <= address;
       request_pass[macro]    <= hit_pass;

@@ -69,7 +69,7 @@ package extractor_pkg;
     value = int'(line) + offset;
     if (value < 0) value = value + LINE_COUNT_MODULO;
     if (value >= LINE_COUNT_MODULO) value = value - LINE_COUNT_MODULO;
-    return value[4:0];
+    return 5'(value);
   endfunction
 
   // Position {line, well} moved by a number of wells
@@ -86,7 +86,7 @@ package extractor_pkg;
       value = value + LINE_WELLS;
       moved = line_add(line, -1);
     end
-    return {moved, value[8:0]};
+    return {moved, 9'(value)};
   endfunction
 
   // Record and estimate macro of a line: (n / 2) mod 3

@@ -45,7 +45,6 @@ module jacobi_pass
 );
 
   // Streams 0 to 4 hold lines n-2 to n+2; 1 and 3 deliver neighbour pairs
-  localparam logic [4:0][3:0] LEADS = {4'(LEAD_P2), 4'(LEAD_P1), 4'(LEAD_0), 4'(LEAD_M1), 4'(LEAD_M2)};
   localparam int RECORD_EARLY = RECORD_LEAD - 3;
 
   logic                    stage_clk;
@@ -83,17 +82,24 @@ module jacobi_pass
   end
 
   // Neighbour lines of the same frame
+  // verilator lint_off UNUSEDSIGNAL
   function automatic logic neighbour_ok(input descriptor_t [7:0] table_in, input logic [2:0] center,
                                         input int offset);
-    return table_in[center].valid && table_in[3'(int'(center) + offset)].valid
-        && table_in[center].tag == table_in[3'(int'(center) + offset)].tag;
+    logic [2:0]  other_index;
+    descriptor_t middle;
+    descriptor_t other;
+    other_index = center + 3'(offset);
+    middle      = table_in[center];
+    other       = table_in[other_index];
+    return middle.valid && other.valid && middle.tag == other.tag;
   endfunction
+  // verilator lint_on UNUSEDSIGNAL
 
   // Estimate streams: request the read of the next step and copy the
   // read column into the stream register two steps after the read
   for (genvar s = 0; s < 5; s++) begin : g_stream
     localparam int OFFSET = s - 2;
-    localparam int LEAD = int'(LEADS[s]);
+    localparam int LEAD = (s == 0) ? LEAD_M2 : (s == 1) ? LEAD_M1 : (s == 2) ? LEAD_0 : (s == 3) ? LEAD_P1 : LEAD_P2;
     logic [13:0] target;
   // verilator lint_off UNUSEDSIGNAL
     logic [13:0] center;
@@ -173,7 +179,7 @@ module jacobi_pass
   logic [2:0][15:0] single;
 
   for (genvar v = 0; v < 3; v++) begin : g_single
-    localparam int EARLY = int'(LEADS[2 * v]) - 3;
+    localparam int EARLY = ((v == 0) ? LEAD_M2 : (v == 1) ? LEAD_0 : LEAD_P2) - 3;
     logic [15:0] value_now;
     logic [2:0]  index;
 
@@ -208,7 +214,7 @@ module jacobi_pass
   logic [1:0][1:0][15:0] pair;
 
   for (genvar p = 0; p < 2; p++) begin : g_pair
-    localparam int EARLY = int'(LEADS[1 + 2 * p]) - 3;
+    localparam int EARLY = ((p == 0) ? LEAD_M1 : LEAD_P1) - 3;
     logic [1:0][15:0]       pair_now;
     logic [EARLY-1:0][31:0] delay;
     logic [2:0]             index;

@@ -154,17 +154,25 @@ module line_scheduler
   end
 
   // Write the descriptor of each row as it starts
+  logic [7:0] descriptor_valid;
+  logic [7:0] descriptor_tag;
+  logic [7:0] descriptor_odd;
+  logic [7:0] descriptor_first;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int index = 0; index < 8; index++) begin
-        descriptors[index].valid <= 1'b0;
-      end
+      descriptor_valid <= 8'd0;
     end else if (advance && step == 9'd0) begin
-      descriptors[line_count[2:0]].valid <= line_row;
-      descriptors[line_count[2:0]].tag   <= tag;
-      descriptors[line_count[2:0]].odd   <= line_odd;
-      descriptors[line_count[2:0]].first <= frame_row == 16'd2;
+      descriptor_valid[line_count[2:0]] <= line_row;
+      descriptor_tag[line_count[2:0]]   <= tag;
+      descriptor_odd[line_count[2:0]]   <= line_odd;
+      descriptor_first[line_count[2:0]] <= frame_row == 16'd2;
     end
+  end
+
+  for (genvar index = 0; index < 8; index++) begin : g_descriptor
+    assign descriptors[index] = {descriptor_valid[index], descriptor_tag[index],
+                                 descriptor_odd[index], descriptor_first[index]};
   end
 
 endmodule

@@ -27,7 +27,8 @@ module output_stream #(
 
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  logic [DEPTH-1:0][33:0]  entries;
+  logic [DEPTH-1:0][31:0]  data;
+  logic [DEPTH-1:0][1:0]   markers;
   logic                    head_valid;
   logic [COUNT_BITS-1:0]   count;
   logic [COUNT_BITS-1:0]   count_after_pop;
@@ -43,9 +44,9 @@ module output_stream #(
   always_ff @(posedge clk) begin
     for (int index = 0; index < DEPTH; index++) begin
       if (push && count_after_pop == COUNT_BITS'(index)) begin
-        entries[index][31:0] <= {result_y, result_x};
+        data[index] <= {result_y, result_x};
       end else if (pop && index < DEPTH - 1) begin
-        entries[index][31:0] <= entries[(index + 1) % DEPTH][31:0];
+        data[index] <= data[(index + 1) % DEPTH];
       end
     end
   end
@@ -54,11 +55,11 @@ module output_stream #(
   always_ff @(posedge clk) begin
     for (int index = 0; index < DEPTH; index++) begin
       if (reset) begin
-        entries[index][33:32] <= 2'b00;
+        markers[index] <= 2'b00;
       end else if (push && count_after_pop == COUNT_BITS'(index)) begin
-        entries[index][33:32] <= {result_last, result_first};
+        markers[index] <= {result_last, result_first};
       end else if (pop && index < DEPTH - 1) begin
-        entries[index][33:32] <= entries[(index + 1) % DEPTH][33:32];
+        markers[index] <= markers[(index + 1) % DEPTH];
       end
     end
   end
@@ -74,9 +75,9 @@ module output_stream #(
   end
 
   assign intensity_tvalid = head_valid && !port_block;
-  assign intensity_tdata  = entries[0][31:0];
-  assign intensity_tuser  = entries[0][32];
-  assign intensity_tlast  = entries[0][33];
+  assign intensity_tdata  = data[0];
+  assign intensity_tuser  = markers[0][0];
+  assign intensity_tlast  = markers[0][1];
 
   // Room for every beat that the next step can push
   assign room = (COUNT_BITS + 1)'(count) + (COUNT_BITS + 1)'(advance) <= (COUNT_BITS + 1)'(DEPTH - 1);

@@ -40,6 +40,8 @@ module pixel_input #(
   logic                    pop;
   logic                    discard;
   logic                    head_valid;
+  logic [49:0]             head;
+  logic [DEPTH-1:0]        entry_first;
   logic                    head_first;
   logic                    head_last;
   logic                    marker_error;
@@ -53,9 +55,10 @@ module pixel_input #(
 
   // Head of the buffer
   assign head_valid = count != '0;
-  assign beat_data  = entries[read_pointer][47:0];
-  assign head_first = entries[read_pointer][48];
-  assign head_last  = entries[read_pointer][49];
+  assign head       = entries[read_pointer];
+  assign beat_data  = head[47:0];
+  assign head_first = head[48];
+  assign head_last  = head[49];
 
   // Drop beats outside a frame unless they start one
   assign discard = !pixel_row && head_valid && (!head_first || !enable);
@@ -64,12 +67,13 @@ module pixel_input #(
   assign read_pointer_next = pop ? increment(read_pointer) : read_pointer;
   assign count_next        = count + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pop);
   assign available_next    = (count - (POINTER_BITS + 1)'(pop)) != '0;
-  assign first_next        = entries[read_pointer_next][48];
+  assign first_next        = entry_first[read_pointer_next];
 
   // Take beats straight into the entries
   always_ff @(posedge clk) begin
     if (push) begin
-      entries[write_pointer] <= {pixel_tlast, pixel_tuser, pixel_tdata};
+      entries[write_pointer]     <= {pixel_tlast, pixel_tuser, pixel_tdata};
+      entry_first[write_pointer] <= pixel_tuser;
     end
   end
 

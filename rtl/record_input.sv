@@ -44,6 +44,8 @@ module record_input #(
   logic                    discard;
   logic                    silent;
   logic                    head_valid;
+  logic [59:0]             head;
+  logic [DEPTH-1:0]        entry_first;
   logic                    head_first;
   logic                    head_last;
   logic [3:0]              head_phase;
@@ -61,10 +63,11 @@ module record_input #(
 
   // Head of the buffer; reserved bits 55:54 and 63:60 are not kept
   assign head_valid    = count != '0;
-  assign record_fields = entries[read_pointer][53:0];
-  assign head_phase    = entries[read_pointer][57:54];
-  assign head_first    = entries[read_pointer][58];
-  assign head_last     = entries[read_pointer][59];
+  assign head          = entries[read_pointer];
+  assign record_fields = head[53:0];
+  assign head_phase    = head[57:54];
+  assign head_first    = head[58];
+  assign head_last     = head[59];
   assign phase_error   = 5'(head_phase) >= 5'(PHASES);
   assign record_phase  = phase_error ? 4'd0 : head_phase;
 
@@ -78,11 +81,12 @@ module record_input #(
   assign read_pointer_next = pop ? increment(read_pointer) : read_pointer;
   assign count_next        = count + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pop);
   assign ready_next        = ((count - (POINTER_BITS + 1)'(pop)) != '0)
-                          && (!expect_first_next || entries[read_pointer_next][58]);
+                          && (!expect_first_next || entry_first[read_pointer_next]);
 
   always_ff @(posedge clk) begin
     if (push) begin
-      entries[write_pointer] <= {record_tlast, record_tuser, record_tdata[59:56], record_tdata[53:0]};
+      entries[write_pointer]     <= {record_tlast, record_tuser, record_tdata[59:56], record_tdata[53:0]};
+      entry_first[write_pointer] <= record_tuser;
     end
   end
 
