@@ -2,6 +2,8 @@
 # Extractor reference model
 
 import argparse
+import pathlib
+import re
 import os
 import random
 import sys
@@ -22,7 +24,18 @@ MIN_HEIGHT = 3
 MAX_HEIGHT = 65535
 MIN_PHASES = 9
 MAX_PHASES = 16
-DEFAULT_PHASES = 16
+PACKAGE = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "extractor_pkg.sv"
+
+
+def package_phases():
+    # Read PHASES from the RTL package, so that the cases follow the design
+    found = re.search(r"localparam\s+int\s+PHASES\s*=\s*(\d+)\s*;", PACKAGE.read_text())
+    if not found:
+        raise ValueError(f"no PHASES in {PACKAGE}")
+    return int(found.group(1))
+
+
+DEFAULT_PHASES = package_phases()
 RESERVED_BITS = (0x3 << 54) | (0xF << 60)
 
 Beat = namedtuple("Beat", "tdata tuser tlast")
@@ -284,8 +297,11 @@ def check_settings(frames, phases):
             raise ValueError(f"frame {number}: weight outside 0..{WEIGHT_MAX}")
 
 
-def run(pixel_beats, record_beats, frames, phases=DEFAULT_PHASES,
+def run(pixel_beats, record_beats, frames, phases=None,
         disabled_pixels=0, disabled_records=0):
+    # Without a phase count, take it from the first frame's table
+    if phases is None:
+        phases = len(frames[0][1])
     check_settings(frames, phases)
     heights = [height for height, _ in frames]
     pixel_frames, pixel_errors = split_pixels(pixel_beats, heights, disabled_pixels)

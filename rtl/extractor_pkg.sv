@@ -4,7 +4,7 @@ package extractor_pkg;
 
   // Frame geometry
   localparam int LINE_WELLS = 512;
-  localparam int PHASES     = 16;
+  localparam int PHASES     = 9;
   localparam int DELTA      = 64;
 
   // Rows run after a frame's last row until pass 2 has finished its last line
