@@ -145,6 +145,7 @@ module extractor_tb;
   // Run settings
   string test_name = "";
   string case_name = "";
+  string case_root = "tests/cases";
   int    seed = 1;
   real   core_period_ns = 0.96;
   real   core_reset_ns = 0.0;
@@ -679,7 +680,7 @@ module extractor_tb;
     int in_frame;
     int remaining;
     int f;
-    path = {"tests/cases/", name, "/"};
+    path = {case_root, "/", name, "/"};
     require_file({path, "meta.hex"});
     require_file({path, "pixels.hex"});
     require_file({path, "records.hex"});
@@ -1020,8 +1021,10 @@ module extractor_tb;
     $display("INFO %0.3f ns fabric reset done, weight %0d written and read back", $realtime, index);
   endtask
 
-  // Restart after a core reset: stop sources, set ENABLE, restart at frame 0
-  task automatic restart_after_core_reset();
+  // Restart after a core reset: stop sources, set ENABLE, restart at frame 0.
+  // The frame is either run to its end and checked, or left running for the
+  // next reset.
+  task automatic restart_after_core_reset(input bit run_to_end);
     int response;
     logic [31:0] data;
     wait_core_ready("restart");
@@ -1045,19 +1048,24 @@ module extractor_tb;
     staged_height = height_mem[0];
     stage_frame(0, 1'b0);
     start_sources();
-    follow_frames();
-    finish_traffic();
-    check_counters(1'b1);
+    if (run_to_end) begin
+      follow_frames();
+      finish_traffic();
+      check_counters(1'b1);
+    end else begin
+      wait_frames_started(1, "restart");
+    end
   endtask
 
-  // Core reset at a random point of the traffic, with an access during it
-  task automatic core_reset_in_traffic(input bit with_fabric);
+  // Core reset at a random point of the traffic, from earliest to latest
+  // cycles after the frame's first beat, with an access during it
+  task automatic core_reset_in_traffic(input bit with_fabric, input int earliest, input int latest);
     int response;
     logic [31:0] data;
     real release_core_ns;
     real release_fabric_ns;
     int first_reset;
-    core_cycles(random_range(100, 3072 + 2500));
+    core_cycles(random_range(earliest, latest));
     delay_off_edge(core_period_ns * real'(random_range(1, 99)) / 100.0);
     $display("INFO %0.3f ns core reset%s asserted at output beat %0d, pixel beat %0d",
              $realtime, with_fabric ? " and fabric reset" : "", output_index, pixel_index);
@@ -1263,8 +1271,14 @@ module extractor_tb;
     stage_frame(0, 1'b1);
     start_sources();
     wait_frames_started(1, "core reset");
-    core_reset_in_traffic(1'b0);
-    restart_after_core_reset();
+
+    // Reset in the leading rows, while outputs leave, and in the drain
+    core_reset_in_traffic(1'b0, 50, 1000);
+    restart_after_core_reset(1'b0);
+    core_reset_in_traffic(1'b0, 2300, 3000);
+    restart_after_core_reset(1'b0);
+    core_reset_in_traffic(1'b0, 3100, 5000);
+    restart_after_core_reset(1'b1);
   endtask
 
   task automatic test_fabric_reset();
@@ -1311,8 +1325,8 @@ module extractor_tb;
     stage_frame(0, 1'b0);
     start_sources();
     wait_frames_started(1, "both resets");
-    core_reset_in_traffic(1'b1);
-    restart_after_core_reset();
+    core_reset_in_traffic(1'b1, 100, 5500);
+    restart_after_core_reset(1'b1);
 
     // Time one bridge write, then sweep the resets across it
     @(posedge fabric_clk);
@@ -1522,6 +1536,8 @@ module extractor_tb;
       test_name = "workload";
     if (!$value$plusargs("case=%s", case_name))
       case_name = "";
+    if (!$value$plusargs("cases=%s", case_root))
+      case_root = "tests/cases";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period_ns))
