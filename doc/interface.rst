@@ -166,7 +166,7 @@ offset                name             access  domain  contents
                                                        p < PHASES, k = 0 to 8
 ====================  ===============  ======  ======  =============================================
 
-With PHASES = 16 the weights occupy 0x100 to 0x33C. Offsets with p of PHASES or more are
+With PHASES = 9 the weights occupy 0x100 to 0x240. Offsets with p of PHASES or more are
 unmapped.
 
 .. table:: CTRL fields

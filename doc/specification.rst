@@ -53,9 +53,10 @@ Sampling
    value is y = (S + 512) >> 10, rounded half up. y never exceeds 36,819.
 
 Phases
-   PHASES sets the size of the weight table. It is 16 in this build and may be set from 9 to 16
-   after trial synthesis without any change to throughput. A record phase of PHASES or more counts
-   one record error and is weighted as phase 0.
+   PHASES sets the size of the weight table and may be set from 9 to 16 without any change to
+   throughput. Trial synthesis gave 61,670 cells at 16 phases, 56,928 at 12 and 53,567 at 9,
+   about 1,160 cells a phase, so this build uses PHASES = 9, nearest the planned 50,000 cells. A
+   record phase of PHASES or more counts one record error and is weighted as phase 0.
 
 Jacobi passes
    Each pass forms T = Σ c_n·x_n over the neighbours that count, with c_n in Q0.8, and
@@ -246,7 +247,8 @@ Memories
        per two beats one read from each and one write of the new row into the older one
    * - ``u_record_buffer/u_bank0/u_ram`` to ``u_bank2``
      - 256x256
-     - two line slots of 128 words a macro, four records a word
+     - two line slots of 128 words a macro, four records a word, 54 bits each (coefficients
+       and mask; the phase is used by the sampler and not stored)
    * - ``u_estimate_buffer/u_bank0/u_ram`` to ``u_bank2``
      - 256x128
      - two y line slots and two pass-1 line slots of 64 words a macro, eight 16-bit estimates a
@@ -456,23 +458,29 @@ channels share the rest of the width equally:
 
    channel = (295.49 − 183.35 − 3 x 2.16) / 4 = 26.35 um (rounded down to whole sites)
 
-.. table:: Channel need against the channel width
+.. table:: Register columns and channel need
 
-   ===================  ===================================  ===========  =====  ========
-   channel              flops a row (read span, write span)  cells a row  need   width
-   ===================  ===================================  ===========  =====  ========
-   pixel pair           2 read, 2 write with hold cells      3.6 um       10 um  26.35 um
-   record and estimate  2.8 read, 2.8 write with hold cells  5.0 um       12 um  26.35 um
-   ===================  ===================================  ===========  =====  ========
+   ===================  ===================================  =====================  =====
+   channel              read span                            write span             need
+   ===================  ===================================  =====================  =====
+   pixel pair           two read columns of 96 (2 a row)     shared column of 96    7 um
+   record and estimate  216 and 128 read bits (2.8 a row)    216-bit record column  9 um
+                                                             (middle channel only)
+   ===================  ===================================  =====================  =====
 
-A 256x256 macro has a pin every 0.144 um, so its 256 read bits span 136 rows of 0.27 um and need
-two scan flops (1.35 um each) in every row. A 256x128 macro has a pin every 0.288 um and needs
-about one. The write span adds the hold delay cells (about 0.43 um a bit) for the 50 ps hold at
-the SRAM inputs. The need assumes 60% cell density and both halos. The channels have about twice
-that, and the rest holds the first stages of the logic that the columns feed. South of the band,
-61.8 um of rows hold the sampler's adder tree under the pixel pair, the passes under the record
-and estimate pairs, the AHB slave and bridge in the southwest, and the output stream at the east
-edge. The script stops when a channel would be narrower than four halos (4.32 um).
+The slice script finds 1,536 column flops: a read column for every macro (96 bits on a pixel
+macro, 216 on a record macro, 128 on an estimate macro), one write column of 96 bits shared by the
+pixel macros, and one of 216 bits shared by the three record macros. A record word keeps 54 bits of
+each of its four records. A 256x256 macro has a pin every 0.144 um, so its 216 read bits span 115
+rows of 0.27 um and need about two scan flops (1.35 um each) a row. A 256x128 macro has a pin every
+0.288 um and needs about one. A column that serves facing macros stands in the middle of their
+channel, and a column shared across channels stands beside the middle macro's pins. The write
+span adds hold delay cells (about 0.43 um a bit) for the 50 ps hold at the SRAM inputs. The need
+assumes 60% cell density plus both halos, so the 26 um channels leave room for the first stages
+of the logic that the columns feed. South of the band, 61.8 um of rows hold the sampler's adder
+tree under the pixel pair, the passes under the record and estimate pairs, the AHB slave and bridge
+in the southwest, and the output stream at the east edge. The floorplan script stops when a
+channel would be narrower than four halos (4.32 um).
 
 The slice script places the read-data and write-data registers of the sampler and both passes in
 bit-ordered columns, with the register for bit k in the row nearest to the pin for bit k. They are
