@@ -1,0 +1,317 @@
+# Scan chain stitching
+source flow/settings.tcl
+source $platform_dir/liberty_suppressions.tcl
+set build_dir $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set_thread_count $::env(NUM_CORES)
+
+read_db $build_dir/3_place.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc is_repeater {master_name} {
+  regexp {^(BUFx|HB[0-9]|INVx|CKINV)} $master_name
+}
+
+# Only input of a buffer or inverter, and its net
+proc input_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { return $iterm }
+  }
+  utl::error FLW 39 "[$inst getName] has no input."
+}
+
+proc input_net {inst} {
+  [input_pin $inst] getNet
+}
+
+# Input port that drives a net through clock gates, buffers and inverters
+proc source_port {net} {
+  global port_of_net
+  set name [$net getName]
+  if {[info exists port_of_net($name)]} { return $port_of_net($name) }
+  set port ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { set port [$bterm getName] }
+  }
+  foreach iterm [$net getITerms] {
+    if {$port ne "" || ![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      set port [source_port [[$inst findITerm CLK] getNet]]
+    } elseif {[is_repeater $master_name] && [input_net $inst] ne "NULL"} {
+      set port [source_port [input_net $inst]]
+    }
+  }
+  set port_of_net($name) $port
+  return $port
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Sort the scan flops by clock
+# Synchronizer stages were never swapped, so every flop left with a plain master stays off
+# the chains.
+set domains {core_clk fabric_clk}
+set flops [dict create core_clk {} fabric_clk {}]
+set off_chain {}
+set scan_enable [$block findNet scan_en]
+set enables_connected 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match DFF* $master_name]} {
+    if {![regexp $synchronizer_pattern [$inst getName]]} {
+      utl::error FLW 49 "[$inst getName] is a plain flop outside the synchronizers."
+    }
+    lappend off_chain [$inst getName]
+    continue
+  }
+  if {![string match SDF* $master_name]} continue
+  if {![string match SDFH* $master_name]} {
+    utl::error FLW 40 "[$inst getName] ($master_name) is not a rising-edge scan flop."
+  }
+  if {[regexp $synchronizer_pattern [$inst getName]]} {
+    utl::error FLW 41 "Synchronizer stage [$inst getName] is a scan flop."
+  }
+  set clock [source_port [[$inst findITerm CLK] getNet]]
+  if {$clock ni $domains} {
+    utl::error FLW 42 "Clock of [$inst getName] traces to '$clock', not to core_clk or fabric_clk."
+  }
+  dict lappend flops $clock $inst
+
+  # Connect SE where the swap left it elsewhere
+  set enable [[$inst findITerm SE] getNet]
+  if {$enable eq "NULL" || [source_port $enable] ne "scan_en"} {
+    [$inst findITerm SE] connect $scan_enable
+    incr enables_connected
+  }
+}
+puts "Scan stitch: [llength [dict get $flops core_clk]] core_clk and [llength [dict get $flops fabric_clk]] fabric_clk scan flops, $enables_connected SE pins connected to scan_en"
+
+# Order flops as a serpentine over horizontal bands, upward or downward
+# The band height sqrt(3A/n) keeps a serpentine through n evenly spread points in area A
+# shortest. It is rounded to whole rows.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+proc serpentine {insts upward} {
+  global row_height
+  if {[llength $insts] == 0} { return {} }
+  set x_values [lmap inst $insts {lindex [center $inst] 0}]
+  set y_values [lmap inst $insts {lindex [center $inst] 1}]
+  set x_min [tcl::mathfunc::min {*}$x_values]
+  set y_min [tcl::mathfunc::min {*}$y_values]
+  set area [expr {double([tcl::mathfunc::max {*}$x_values] - $x_min + $row_height) * ([tcl::mathfunc::max {*}$y_values] - $y_min + $row_height)}]
+  set band [expr {max(1, round(sqrt(3.0 * $area / [llength $insts]) / $row_height)) * $row_height}]
+  set bands [dict create]
+  foreach inst $insts x $x_values y $y_values {
+    dict lappend bands [expr {($y - $y_min) / $band}] [list $x $inst]
+  }
+  set indices [lsort -integer [dict keys $bands]]
+  if {!$upward} { set indices [lreverse $indices] }
+  set order {}
+  set eastward 1
+  foreach index $indices {
+    set members [lsort -integer -index 0 [dict get $bands $index]]
+    if {!$eastward} { set members [lreverse $members] }
+    foreach member $members { lappend order [lindex $member 1] }
+    set eastward [expr {!$eastward}]
+  }
+  return $order
+}
+
+# Order a group up its western half and down its eastern half, so that both ends lie south
+proc loop_order {insts} {
+  set by_x [lsort -integer -index 0 [lmap inst $insts {list [lindex [center $inst] 0] $inst}]]
+  set half [expr {[llength $by_x] / 2}]
+  set west [lmap member [lrange $by_x 0 [expr {$half - 1}]] {lindex $member 1}]
+  set east [lmap member [lrange $by_x $half end] {lindex $member 1}]
+  concat [serpentine $west 1] [serpentine $east 0]
+}
+
+# Cut the core domain into eight strips of equal flop count, west to east
+set core_chains 8
+set by_x [lsort -integer -index 0 [lmap inst [dict get $flops core_clk] {list [lindex [center $inst] 0] $inst}]]
+set total [llength $by_x]
+set chains {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * $total / $core_chains}]
+  set last [expr {($chain + 1) * $total / $core_chains - 1}]
+  lappend chains [loop_order [lmap member [lrange $by_x $first $last] {lindex $member 1}]]
+}
+lappend chains [loop_order [dict get $flops fabric_clk]]
+set chain_clock [concat [lrepeat $core_chains core_clk] fabric_clk]
+
+# Net on an output pin, created if the pin has none
+proc output_net {iterm name} {
+  global block
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Cell that drives a net
+proc driving_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# Place a new cell at a port's pin, inside the core
+proc place_at_port {inst bterm} {
+  global block
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Remove a driver and the buffers and ties behind it that drive nothing else
+proc remove_driver {inst} {
+  while {$inst ne ""} {
+    set master_name [[$inst getMaster] getName]
+    if {[string match TIE* $master_name]} {
+      odb::dbInst_destroy $inst
+      return
+    }
+    if {![is_repeater $master_name]} {
+      utl::error FLW 45 "[$inst getName] ($master_name) drives a scan_out port."
+    }
+    set net [input_net $inst]
+    odb::dbInst_destroy $inst
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 1
+        || ![[lindex [$net getITerms] 0] isOutputSignal]} return
+    set inst [[lindex [$net getITerms] 0] getInst]
+    odb::dbNet_destroy $net
+  }
+}
+
+lassign $pass_buffer buffer_name buffer_input buffer_output
+set buffer_master [$db findMaster $buffer_name]
+set added_buffers {}
+
+# Stitch each chain
+# SDFHx1 has only QN, so every flop inverts the bit it passes on.
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set members [lindex $chains $chain]
+  if {[llength $members] == 0} {
+    utl::error FLW 43 "Chain $chain has no flops."
+  }
+
+  # Buffer scan_in at its pin
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set in_net [$in_port getNet]
+  if {[llength [$in_net getITerms]] != 0} {
+    utl::error FLW 44 "scan_in\[$chain\] already has loads."
+  }
+  set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+  place_at_port $buffer $in_port
+  lappend added_buffers $buffer
+  [$buffer findITerm $buffer_input] connect $in_net
+  set previous [output_net [$buffer findITerm $buffer_output] scan_chain${chain}_in]
+
+  # Link each flop's SI to the previous QN
+  set position 0
+  foreach inst $members {
+    [$inst findITerm SI] disconnect
+    [$inst findITerm SI] connect $previous
+    set previous [output_net [$inst findITerm QN] scan_chain${chain}_link$position]
+    incr position
+  }
+
+  # Drive scan_out from the last QN through a new buffer at its pin
+  # The tie and the buffers that the flow placed between it and the port are removed.
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set out_net [$out_port getNet]
+  remove_driver [driving_inst $out_net]
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+  place_at_port $buffer $out_port
+  lappend added_buffers $buffer
+  [$buffer findITerm $buffer_input] connect $previous
+  [$buffer findITerm $buffer_output] connect $out_net
+}
+
+# Legalize the port buffers and connect their supplies
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Write the chain table and summary
+set table [open $build_dir/scan_chains.tsv w]
+puts $table "chain\tposition\tinstance\tclock\tinverted"
+set summary [open $report_dir/scan_stitch.txt w]
+set total_wire 0.0
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set members [lindex $chains $chain]
+  set clock [lindex $chain_clock $chain]
+
+  # Trace the chain back from scan_out and compare it with the intended order
+  set traced {}
+  set inst [driving_inst [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+  while {$inst ne "" && [is_repeater [[$inst getMaster] getName]]} {
+    set inst [driving_inst [input_net $inst]]
+  }
+  while {$inst ne "" && [string match SDF* [[$inst getMaster] getName]]} {
+    set traced [linsert $traced 0 $inst]
+    if {[llength $traced] > [llength $members]} break
+    set inst [driving_inst [[$inst findITerm SI] getNet]]
+  }
+  set start_port ""
+  if {$inst ne "" && [[$inst getMaster] getName] eq $buffer_name} {
+    set start_port [join [lmap bterm [[input_net $inst] getBTerms] {$bterm getName}]]
+  }
+  if {$start_port ne "scan_in\[$chain\]" || $traced ne $members} {
+    utl::error FLW 47 "Chain $chain traces to [llength $traced] flops in another order than it was stitched."
+  }
+  if {[regexp $synchronizer_pattern [[lindex $members end] getName]]} {
+    utl::error FLW 48 "Chain $chain ends on a synchronizer stage."
+  }
+
+  # Estimate the added wire, scan_in buffer to scan_out driver
+  set points [concat [list [center $inst]] [lmap member $members {center $member}] \
+    [list [center [driving_inst [[$block findBTerm "scan_out\[$chain\]"] getNet]]]]]
+  set wire 0
+  set longest 0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set link [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    incr wire $link
+    set longest [expr {max($longest, $link)}]
+  }
+  set wire_mm [expr {[ord::dbu_to_microns $wire] / 1000.0}]
+  set total_wire [expr {$total_wire + $wire_mm}]
+
+  set position 0
+  foreach member $members {
+    puts $table "$chain\t$position\t[$member getName]\t$clock\t[expr {($position + 1) % 2}]"
+    incr position
+  }
+  set inverted [expr {[llength $members] % 2}]
+  set line [format "chain %d %s %d flops, scan_out %s, %.2f mm, longest link %.1f um" $chain $clock \
+    [llength $members] [expr {$inverted ? "inverted" : "true"}] $wire_mm [ord::dbu_to_microns $longest]]
+  puts "Scan stitch: $line"
+  puts $summary $line
+}
+close $table
+
+set lengths [lmap members [lrange $chains 0 [expr {$core_chains - 1}]] {llength $members}]
+set line [format "core chains %d to %d flops, fabric chain %d flops, %.2f mm of chain wire, %d port buffers added" \
+  [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] [llength [lindex $chains end]] $total_wire [llength $added_buffers]]
+puts "Scan stitch: $line"
+puts $summary $line
+foreach name [lsort $off_chain] {
+  set kind [expr {[string match *reset_synchronizer* $name] ? "reset synchronizer" : "synchronizer"}]
+  puts "Scan stitch: off the chains ($kind): $name"
+  puts $summary "off_chain $name"
+}
+close $summary
+
+write_db $build_dir/3_1_scan_stitch.odb
