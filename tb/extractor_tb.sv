@@ -239,9 +239,7 @@ module extractor_tb;
     forever #(FABRIC_PERIOD_NS / 2.0) fabric_clk = ~fabric_clk;
   end
 
-  // ---------------------------------------------------------------------
   // Reporting
-  // ---------------------------------------------------------------------
 
   task automatic fail(input string message);
     if (finished)
@@ -307,9 +305,7 @@ module extractor_tb;
                      (index - output_frame_first[frame]) % LINE_WELLS);
   endfunction
 
-  // ---------------------------------------------------------------------
   // Streams, sampled at the rising edge and driven just after it
-  // ---------------------------------------------------------------------
 
   function automatic bit pixel_gate_open();
     int f = pixel_frames_done;
@@ -415,9 +411,7 @@ module extractor_tb;
     intensity_tready = ready_next;
   end
 
-  // ---------------------------------------------------------------------
   // Timing helpers
-  // ---------------------------------------------------------------------
 
   task automatic core_cycles(input int count);
     repeat (count) @(posedge core_clk);
@@ -445,9 +439,7 @@ module extractor_tb;
       #(0.013);
   endtask
 
-  // ---------------------------------------------------------------------
   // AHB-Lite master
-  // ---------------------------------------------------------------------
 
   task automatic ahb_idle();
     hsel = 1'b0;
@@ -637,9 +629,7 @@ module extractor_tb;
     fatal($sformatf("%s: core registers still answer ERROR after 200 reads", what));
   endtask
 
-  // ---------------------------------------------------------------------
   // Resets
-  // ---------------------------------------------------------------------
 
   task automatic power_on_reset();
     core_rst_n = 1'b0;
@@ -660,9 +650,7 @@ module extractor_tb;
     wells_out_count = 0;
   endtask
 
-  // ---------------------------------------------------------------------
   // Cases
-  // ---------------------------------------------------------------------
 
   task automatic require_file(input string path);
     int handle;
@@ -677,7 +665,7 @@ module extractor_tb;
     int base_pixels;
     int base_records;
     int base_outputs;
-    int in_frame;
+    bit in_frame;
     int remaining;
     int f;
     path = {case_root, "/", name, "/"};
@@ -731,12 +719,12 @@ module extractor_tb;
 
     // Find the frames in the pixel stream, as the block counts them
     f = 0;
-    in_frame = 0;
+    in_frame = 1'b0;
     remaining = 0;
     pixel_frame_lead[0] = 0;
     for (int i = 0; i < pixel_count && f < frame_count; i++) begin
       if (!in_frame && pixel_mem[i][48]) begin
-        in_frame = 1;
+        in_frame = 1'b1;
         pixel_frame_first[f] = i;
         remaining = int'(height_mem[f]) * ROW_BEATS;
       end
@@ -745,7 +733,7 @@ module extractor_tb;
         if (remaining == 0) begin
           pixel_frame_end[f] = i + 1;
           f++;
-          in_frame = 0;
+          in_frame = 1'b0;
           if (f < MAX_FRAMES)
             pixel_frame_lead[f] = i + 1;
         end
@@ -756,10 +744,10 @@ module extractor_tb;
 
     // Find the frames in the record stream
     f = 0;
-    in_frame = 0;
+    in_frame = 1'b0;
     for (int i = 0; i < record_count && f < frame_count; i++) begin
       if (!in_frame && record_mem[i][64]) begin
-        in_frame = 1;
+        in_frame = 1'b1;
         remaining = (int'(height_mem[f]) - 2) * LINE_WELLS;
       end
       if (in_frame) begin
@@ -767,7 +755,7 @@ module extractor_tb;
         if (remaining == 0) begin
           record_frame_end[f] = i + 1;
           f++;
-          in_frame = 0;
+          in_frame = 1'b0;
         end
       end
     end
@@ -795,9 +783,7 @@ module extractor_tb;
     return weight_mem[(frame % base_frames) * phases * 9 + index][9:0];
   endfunction
 
-  // ---------------------------------------------------------------------
   // Software sequences
-  // ---------------------------------------------------------------------
 
   // Read ID and STATUS after reset and learn the phase count
   task automatic read_identity();
@@ -991,9 +977,7 @@ module extractor_tb;
     finish_traffic();
   endtask
 
-  // ---------------------------------------------------------------------
   // Reset sequences
-  // ---------------------------------------------------------------------
 
   // Fabric reset inside a frame, then a write and a read in the first cycle
   task automatic fabric_reset_in_frame();
@@ -1025,8 +1009,6 @@ module extractor_tb;
   // The frame is either run to its end and checked, or left running for the
   // next reset.
   task automatic restart_after_core_reset(input bit run_to_end);
-    int response;
-    logic [31:0] data;
     wait_core_ready("restart");
     read_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, OKAY, "CTRL after core reset");
     read_expect(REG_STATUS, {16'd3, 3'b000, 5'(phases), 8'h00}, 32'hFFFF_FFFF, OKAY, "STATUS after core reset");
@@ -1064,7 +1046,6 @@ module extractor_tb;
     logic [31:0] data;
     real release_core_ns;
     real release_fabric_ns;
-    int first_reset;
     core_cycles(random_range(earliest, latest));
     delay_off_edge(core_period_ns * real'(random_range(1, 99)) / 100.0);
     $display("INFO %0.3f ns core reset%s asserted at output beat %0d, pixel beat %0d",
@@ -1209,9 +1190,7 @@ module extractor_tb;
              $realtime, mode_name, steps, transfer_ns, okay_count);
   endtask
 
-  // ---------------------------------------------------------------------
   // Tests
-  // ---------------------------------------------------------------------
 
   task automatic report_workload_figures(input bit require_full_rate);
     real pixels_per_cycle;
@@ -1292,8 +1271,6 @@ module extractor_tb;
   endtask
 
   task automatic test_both_resets();
-    int response;
-    logic [31:0] data;
     real transfer_ns;
     real start_ns;
 
@@ -1358,7 +1335,6 @@ module extractor_tb;
 
   task automatic test_registers();
     int response;
-    logic [31:0] data;
     logic [31:0] status_idle;
     logic [9:0] pattern [MAX_PHASES * 9];
     logic [11:0] unmapped [8];
@@ -1526,9 +1502,7 @@ module extractor_tb;
     check_counters(1'b1);
   endtask
 
-  // ---------------------------------------------------------------------
   // Run
-  // ---------------------------------------------------------------------
 
   initial begin : main
     real watchdog_ns;
