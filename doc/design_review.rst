@@ -87,7 +87,7 @@ in the extractor specification, section Verification plan.
        even line and could meet in one cycle.
      - minor
      - The writer, the pass-1 read and the pass-2 read each own a phase of the four-cycle frame.
-     - access assertions
+     - schedule script over every line state; bubbles run
    * - DR-11
      - pixels_per_cycle over (last − first) cycles reads 4.0 with one stall cycle.
      - minor
@@ -127,7 +127,7 @@ in the extractor specification, section Verification plan.
      - minor
      - Statement corrected; DELTA is below 256 wells, and nothing more may be scheduled on the
        pixel macros.
-     - access assertions on every macro
+     - schedule script on every macro, pixel macros included
    * - DR-18
      - The active R changes while both passes still work on the previous frame, so a stale line
        slot is taken as a neighbour or a marker is set on the wrong line.

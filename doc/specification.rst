@@ -363,9 +363,13 @@ Scan and clock gating
 
 Scan flops are swapped in and stitched by location after placement. The core domain has eight
 chains (``scan_in[7:0]`` to ``scan_out[7:0]``) and the fabric domain one (``scan_in[8]`` to
-``scan_out[8]``), with ``scan_en`` and ``test_mode``. The chains of a domain are balanced in
-length. The reset synchronizers' stages stay off the chains. Shift runs at 100 MHz on both
-clocks. In the RTL scan_out is tied low, and test_mode is an unread input until it is used to hold
+``scan_out[8]``), with ``scan_en`` and ``test_mode``. The core domain is cut into eight strips of
+equal flop count from west to east, and each chain runs up the western half of its strip and down
+the eastern half in a serpentine, so both its ends lie near the scan pins on the south edge. The
+synchronizer stages stay plain flops off the chains. SDFHx1 has only an inverted output, so every
+scan flop passes its bit on inverted, and a chain of odd length delivers the shifted pattern
+inverted. The stitch script writes a table of the chains with their lengths. Shift runs at
+100 MHz on both clocks. In the RTL scan_out is tied low, and test_mode is an unread input until it is used to hold
 the synchronizers' outputs inactive in test.
 
 Clock gates are ``ICGx*`` cells behind the ``clock_gate`` wrapper, one for each pipeline group,
@@ -618,8 +622,8 @@ Testbench runs
        (25% each by default)
      - output against the model with the SRAMs driving X when idle
    * - core_reset
-     - a core reset of the minimum length at a random point of a frame, with a CTRL read during
-       it, then the restart sequence
+     - core resets of the minimum length in the leading rows, in rows whose outputs are leaving
+       and in the drain, each with a CTRL read during it and followed by the restart sequence
      - no beat taken or offered while port_block is asserted; the read gives ERROR; CTRL, STATUS
        and the counters read their reset values and the weights are kept; the restarted frame
        matches the model
@@ -651,17 +655,21 @@ low.
 Assertions
 ----------
 
-The testbench and the RTL's assertions check the following in every run:
+A port checker runs beside the testbench in every run and asserts that:
 
-- no record or estimate word is read before it is written or after it is overwritten
-- no macro gets two accesses in one cycle, and the estimate and record accesses follow the slot
-  table
-- every read column loads only in the cycle after its read
-- no stream handshake output is high while its domain's port_block is asserted
-- tdata, tuser and tlast of the intensity stream are stable while tvalid is high and tready low
-- advance never falls inside a frame or between back-to-back frames while every stream is valid
-  and ready
-- HREADYOUT is low from the release of fabric_rst_n until the fabric reset releases
+- pixel_tready, record_tready and intensity_tvalid are low from the third core_clk edge of a core
+  reset, and both treadys are high again by the sixth edge after a full-length reset
+- an intensity beat, once offered, stays valid and unchanged until it is taken
+- hreadyout is high and hresp low while fabric_rst_n is low, and hreadyout is low for four
+  fabric_clk edges after the release
+- every ERROR response takes exactly two cycles
+
+The buffer schedule is checked by the schedule script for every line state of the rotation. The
+per-cycle assertions on the macros themselves (no record or estimate word read before it is
+written or after it is overwritten, no macro with two accesses in one cycle, each read column
+loading only in the cycle after its read) are required by this specification and are not yet
+part of the testbench. Until they are, the bubbles and heights runs cover the schedule only
+through the output comparison.
 
 Own scripts
 -----------
