@@ -6,9 +6,10 @@ The extractor's architecture was checked against its requirements by working con
 through it: frame sequences and heights, stalls and resets, area and pin counts against the
 floorplan, and the timing, clock and power budgets at the slow corner. Every fault below was shown
 with a failing case, and the fix stated in the table is part of the specification. DR-1 to DR-17
-come from the first review of the plan, and DR-18 to DR-21 from a second review of the fixed plan.
-Every serious finding names the testbench run or flow run that covers it. The runs are described
-in the extractor specification, section Verification plan.
+come from the first review of the architecture, and DR-18 to DR-21 from a second review of the
+architecture with those fixes in place. Every serious finding names the testbench run or flow run
+that covers it, and the runs are described in the extractor specification, section Verification
+plan.
 
 .. list-table::
    :header-rows: 1
