@@ -26,6 +26,14 @@ proc input_net {inst} {
   [input_pin $inst] getNet
 }
 
+# Cell that drives a net
+proc driving_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
 # Input port that drives a net through clock gates, buffers and inverters
 proc source_port {net} {
   global port_of_net
@@ -60,6 +68,7 @@ proc center {inst} {
 set domains {core_clk fabric_clk}
 set flops [dict create core_clk {} fabric_clk {}]
 set off_chain {}
+set reset_registers {}
 set scan_enable [$block findNet scan_en]
 set enables_connected 0
 foreach inst [$block getInsts] {
@@ -69,6 +78,9 @@ foreach inst [$block getInsts] {
       utl::error FLW 49 "[$inst getName] is a plain flop outside the synchronizers."
     }
     lappend off_chain [$inst getName]
+    if {[regexp {reset_synchronizer\.(reset|port_block)\$} [$inst getName]]} {
+      dict lappend reset_registers [source_port [[$inst findITerm CLK] getNet]] $inst
+    }
     continue
   }
   if {![string match SDF* $master_name]} continue
@@ -132,6 +144,61 @@ proc loop_order {insts} {
   concat [serpentine $west 1] [serpentine $east 0]
 }
 
+# Flop that the domain's reset synchronizer clears synchronously
+# The flop's name must show a synchronous reset, and the synchronizer's reset or port_block
+# register must drive its D through at most two gates besides buffers.
+proc reaches_register {net levels registers} {
+  set driver [driving_inst $net]
+  if {$driver in $registers} { return 1 }
+  if {$driver eq "" || $levels < 0 || [regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} { return 0 }
+  if {![is_repeater [[$driver getMaster] getName]]} { incr levels -1 }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [reaches_register [$iterm getNet] $levels $registers]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc is_reset_flop {inst registers} {
+  expr {[regexp {\$_SDFFE?_P[PN][01]P?_$} [$inst getName]]
+        && [reaches_register [[$inst findITerm D] getNet] 2 $registers]}
+}
+
+# End a chain on a reset flop on the way from its last flop to its scan_out pin
+# In function mode scan_out then shows a known value once the reset has been applied.
+proc end_on_reset_flop {order registers port} {
+  global block
+  lassign [center [lindex $order end]] last_x last_y
+  set pin [[$block findBTerm $port] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set best -1
+  set best_detour 0
+  set index 0
+  foreach inst $order {
+    if {[is_reset_flop $inst $registers]} {
+      lassign [center $inst] x y
+      set detour [expr {abs($x - $last_x) + abs($y - $last_y) + abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best < 0 || $detour <= $best_detour} {
+        set best $index
+        set best_detour $detour
+      }
+    }
+    incr index
+  }
+  if {$best < 0} {
+    utl::error FLW 50 "No flop of the chain to $port has a synchronous reset."
+  }
+  concat [lreplace $order $best $best] [list [lindex $order $best]]
+}
+
+foreach domain $domains {
+  if {![dict exists $reset_registers $domain] || [llength [dict get $reset_registers $domain]] != 2} {
+    utl::error FLW 51 "The reset synchronizer registers on $domain are not found."
+  }
+}
+
 # Cut the core domain into eight strips of equal flop count, west to east
 set core_chains 8
 set by_x [lsort -integer -index 0 [lmap inst [dict get $flops core_clk] {list [lindex [center $inst] 0] $inst}]]
@@ -140,9 +207,11 @@ set chains {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $total / $core_chains}]
   set last [expr {($chain + 1) * $total / $core_chains - 1}]
-  lappend chains [loop_order [lmap member [lrange $by_x $first $last] {lindex $member 1}]]
+  set order [loop_order [lmap member [lrange $by_x $first $last] {lindex $member 1}]]
+  lappend chains [end_on_reset_flop $order [dict get $reset_registers core_clk] "scan_out\[$chain\]"]
 }
-lappend chains [loop_order [dict get $flops fabric_clk]]
+set order [loop_order [dict get $flops fabric_clk]]
+lappend chains [end_on_reset_flop $order [dict get $reset_registers fabric_clk] "scan_out\[$core_chains\]"]
 set chain_clock [concat [lrepeat $core_chains core_clk] fabric_clk]
 
 # Net on an output pin, created if the pin has none
@@ -154,14 +223,6 @@ proc output_net {iterm name} {
     $iterm connect $net
   }
   return $net
-}
-
-# Cell that drives a net
-proc driving_inst {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return ""
 }
 
 # Place a new cell at a port's pin, inside the core
@@ -232,6 +293,9 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   # The tie and the buffers that the flow placed between it and the port are removed.
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   set out_net [$out_port getNet]
+  if {[llength [$out_net getITerms]] > 1} {
+    utl::error FLW 52 "scan_out\[$chain\] shares its net with other pins."
+  }
   remove_driver [driving_inst $out_net]
   set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
   place_at_port $buffer $out_port
