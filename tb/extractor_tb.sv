@@ -867,7 +867,7 @@ module extractor_tb;
   // The first beat waits in the input buffer for a row boundary, so poll
   // STATUS until the frame start has cleared COMMIT, then check the
   // active copies.
-  task automatic check_frame_started(input int f);
+  task automatic check_frame_started(input int f, input logic [15:0] height);
     int response;
     logic [31:0] data;
     int polls = 0;
@@ -879,16 +879,16 @@ module extractor_tb;
         return;
       end
     end while (data[2] && polls < 400);
-    if (data[31:16] != height_mem[f] || data[2] || !data[1])
+    if (data[31:16] != height || data[2] || !data[1])
       fail($sformatf("frame %0d started: STATUS %h after %0d reads, expected active R %0d, COMMIT clear, busy",
-                     f, data, polls, height_mem[f]));
+                     f, data, polls, height));
   endtask
 
   // Follow the frames: after frame f starts, stage frame f + 1
   task automatic follow_frames(input int fabric_reset_frame = -1);
     for (int f = 0; f < frame_count; f++) begin
       wait_frames_started(f + 1, "follow");
-      check_frame_started(f);
+      check_frame_started(f, height_mem[f]);
       if (f == fabric_reset_frame)
         fabric_reset_in_frame();
       if (f + 1 < frame_count) begin
@@ -1373,6 +1373,15 @@ module extractor_tb;
     for (int i = 0; i < phases * 9; i++)
       read_expect(weight_address(i), {22'h0, pattern[i]}, 32'hFFFF_FFFF, OKAY, $sformatf("weight %0d read", i));
 
+    // Rewrite from the top down, so a write that also lands on a higher
+    // entry shows
+    for (int i = phases * 9 - 1; i >= 0; i--) begin
+      pattern[i] = ~pattern[i] ^ 10'(i);
+      write_expect(weight_address(i), {22'h0, pattern[i]}, OKAY, $sformatf("weight %0d second write", i));
+    end
+    for (int i = 0; i < phases * 9; i++)
+      read_expect(weight_address(i), {22'h0, pattern[i]}, 32'hFFFF_FFFF, OKAY, $sformatf("weight %0d second read", i));
+
     // Sizes other than a word
     for (int s = 0; s < 8; s++) begin
       logic [31:0] unused;
@@ -1500,6 +1509,18 @@ module extractor_tb;
     read_expect(REG_WELLS_OUT, 32'h0, 32'hFFFF_FFFF, OKAY, "WELLS_OUT before the snapshot");
     read_expect(REG_STATUS, {height_mem[0], 3'b000, 5'(phases), 8'h00}, 32'hFFFF_FFFF, OKAY, "STATUS after the frame");
     check_counters(1'b1);
+
+    // Start a frame of R = 65535, so every bit of the active R reads back,
+    // then end it with a core reset and run the case again
+    write_expect(REG_FRAME_HEIGHT, 32'hFFFF, OKAY, "R = 65535 for a long frame");
+    staged_height = 16'hFFFF;
+    write_expect(REG_CTRL, CTRL_ENABLE | CTRL_COMMIT, OKAY, "commit the long frame");
+    reset_traffic();
+    start_sources();
+    wait_frames_started(1, "long frame");
+    check_frame_started(0, 16'hFFFF);
+    core_reset_in_traffic(1'b0, 10, 200);
+    restart_after_core_reset(1'b1);
   endtask
 
   // Run
@@ -1549,7 +1570,7 @@ module extractor_tb;
   initial begin : stream_run
     wait (run_started);
     if (test_name inside {"workload", "heights", "markers", "edges"}) begin
-      test_stream(case_name == "" ? test_name : case_name, 1, test_name == "workload");
+      test_stream(case_name == "" ? test_name : case_name, test_name == "heights" ? 2 : 1, test_name == "workload");
       finish_run();
     end
   end
