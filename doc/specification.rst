@@ -368,7 +368,8 @@ equal flop count from west to east, and each chain runs up the western half of i
 the eastern half in a serpentine, so both its ends lie near the scan pins on the south edge. The
 synchronizer stages stay plain flops off the chains. SDFHx1 has only an inverted output, so every
 scan flop passes its bit on inverted, and a chain of odd length delivers the shifted pattern
-inverted. The stitch script writes a table of the chains with their lengths. Shift runs at
+inverted. Every chain ends on a flop that the domain reset clears, so scan_out is known in
+function mode after reset. The stitch script writes a table of the chains with their lengths. Shift runs at
 100 MHz on both clocks. In the RTL scan_out is tied low, and test_mode is an unread input until it is used to hold
 the synchronizers' outputs inactive in test.
 
@@ -435,7 +436,9 @@ cell area + macro area) / core area = 53%, counted as OpenROAD's initialize_floo
 The floorplan script computes the outline from the synthesized netlist at every run. It rounds
 the height to whole steps of 2.16 um (eight rows), which puts the macros' pins on M4 tracks when
 they stand flush with the north edge, and gives the width the exact area. The outline is fixed at
-RTL freeze.
+RTL freeze. The area check accepts a starting utilization of 52.5% to 53.5% and an aspect ratio of
+1.9 to 2.1 for core and die, because the row step and the core margin move the ratio by up to
+0.06.
 
 ===================================================================================  ==========
 item                                                                                 value
@@ -610,8 +613,8 @@ Testbench runs
      - output and counters against the model; pixels_per_cycle = 4.0 and input_stall_cycles = 0;
        activity for the power run
    * - heights
-     - frames of R = 3, 4, 9 and 10 back to back, each with its own weights, staged and committed
-       during the previous frame
+     - frames of R = 3, 4, 9 and 10 back to back and then again, each with its own weights,
+       staged and committed during the previous frame
      - output against the model, so each frame uses exactly its own R and weights
    * - gaps
      - five frames of R = 6 with gaps of 1, 600, 3,000 and 1,500 cycles; the 600 and 1,500 cycle
