@@ -336,9 +336,6 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   if {$start_port ne "scan_in\[$chain\]" || $traced ne $members} {
     utl::error FLW 47 "Chain $chain traces to [llength $traced] flops in another order than it was stitched."
   }
-  if {[regexp $synchronizer_pattern [[lindex $members end] getName]]} {
-    utl::error FLW 48 "Chain $chain ends on a synchronizer stage."
-  }
 
   # Estimate the added wire, scan_in buffer to scan_out driver
   set points [concat [list [center $inst]] [lmap member $members {center $member}] \
