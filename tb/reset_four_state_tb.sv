@@ -75,7 +75,6 @@ module reset_four_state_tb;
   int  errors = 0;
   bit  outputs_known = 1'b0;
   int  core_edges_in_reset = 0;
-  int  fabric_edges_in_reset = 0;
   string phase = "start";
 
   task automatic report(string message);
@@ -111,13 +110,11 @@ module reset_four_state_tb;
     if (outputs_known) check_outputs();
   end
 
-  // Check the AHB outputs whenever fabric_rst_n is low
   always @(posedge fabric_clk) begin
-    if (!fabric_rst_n) fabric_edges_in_reset++;
-    else fabric_edges_in_reset = 0;
     if (outputs_known) check_outputs();
   end
 
+  // Check the AHB outputs whenever fabric_rst_n is low
   always @(negedge fabric_rst_n or posedge fabric_clk) begin
     #0.01;
     if (!fabric_rst_n) begin
