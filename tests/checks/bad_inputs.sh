@@ -1,0 +1,88 @@
+#!/bin/bash
+# Bad-input tests of the layout checks
+# Usage: tests/checks/bad_inputs.sh slots ...
+
+set -u
+bad_dir=${BAD_DIR:-build/reports/bad}
+openroad="openroad -exit -no_init -threads 4"
+mkdir -p "$bad_dir"
+failures=0
+
+# Run a check and hold its exit status and log to what is expected
+# The expected status is pass, fail or any. A pattern that starts with ! must match no line.
+run_check() {
+  local name=$1 log=$2 expected=$3 command=$4
+  shift 4
+  echo "Test $name: $command"
+  eval "$command" > "$log" 2>&1
+  local status=$?
+  local problems=0
+  grep -E '^(\[[a-z]+\] )?(CHECK|FAIL|OVER|MISSING) ' "$log" | cut -c1-160 | head -12
+  if [ "$expected" = pass ] && [ $status -ne 0 ]; then
+    echo "Test $name: the check failed (exit status $status)"
+    problems=1
+  fi
+  if [ "$expected" = fail ] && [ $status -eq 0 ]; then
+    echo "Test $name: the check passed"
+    problems=1
+  fi
+  for pattern in "$@"; do
+    if [ "${pattern:0:1}" = "!" ]; then
+      if grep -qE -- "${pattern:1}" "$log"; then
+        echo "Test $name: a line matches '${pattern:1}'"
+        problems=1
+      fi
+    elif ! grep -qE -- "$pattern" "$log"; then
+      echo "Test $name: no line matches '$pattern'"
+      problems=1
+    fi
+  done
+  if [ $problems -eq 0 ]; then
+    echo "Test $name: as expected"
+  else
+    echo "Test $name: FAILED, see $log"
+    failures=$((failures + 1))
+  fi
+}
+
+# Make a damaged copy of a database
+make_input() {
+  local name=$1 log=$2
+  shift 2
+  echo "Test $name: making the bad input"
+  if ! env "$@" > "$log" 2>&1; then
+    echo "Test $name: FAILED to make the bad input, see $log"
+    failures=$((failures + 1))
+    return 1
+  fi
+  grep '^Test:' "$log"
+}
+
+for check in "$@"; do
+  case $check in
+
+    slots)
+      database=${SLOTS_DB:-build/flow/2_3_slice.odb}
+      slot_file=${SLOTS_FILE:-build/flow/slots.tsv}
+      run_check "slots on $database" "$bad_dir/slots_good.log" pass \
+        "CHECK_DB=$database CHECK_SLOTS=$slot_file $openroad flow/checks/check_slots.tcl"
+      make_input slots "$bad_dir/slots_input.log" TEST_DB="$database" TEST_SLOTS="$slot_file" \
+        TEST_OUT="$bad_dir/slots.odb" $openroad tests/checks/move_slot_register.tcl || continue
+      run_check "slots with a register moved and one deleted" "$bad_dir/slots.log" fail \
+        "CHECK_DB=$bad_dir/slots.odb CHECK_SLOTS=$slot_file $openroad flow/checks/check_slots.tcl" \
+        "^OVER .* 3\.000$" "^MISSING " \
+        "^CHECK slots FAIL: largest distance 3\.000 um, 1 over 2\.0 um, 1 missing"
+      ;;
+
+    *)
+      echo "Unknown check $check"
+      failures=$((failures + 1))
+      ;;
+  esac
+done
+
+if [ $failures -ne 0 ]; then
+  echo "Bad-input tests: $failures failed"
+  exit 1
+fi
+echo "Bad-input tests: all passed"
