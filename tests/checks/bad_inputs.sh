@@ -1,6 +1,6 @@
 #!/bin/bash
 # Bad-input tests of the layout checks
-# Usage: tests/checks/bad_inputs.sh slots ...
+# Usage: tests/checks/bad_inputs.sh slots|area ...
 
 set -u
 bad_dir=${BAD_DIR:-build/reports/bad}
@@ -72,6 +72,19 @@ for check in "$@"; do
         "CHECK_DB=$bad_dir/slots.odb CHECK_SLOTS=$slot_file $openroad flow/checks/check_slots.tcl" \
         "^OVER .* 3\.000$" "^MISSING " \
         "^CHECK slots FAIL: largest distance 3\.000 um, 1 over 2\.0 um, 1 missing"
+      ;;
+
+    area)
+      database=${AREA_DB:-build/flow/2_1_floorplan.odb}
+      netlist=${AREA_NETLIST:-build/flow/1_synth.v}
+      run_check "area on $database" "$bad_dir/area_good.log" pass \
+        "CHECK_DB=$database CHECK_NETLIST=$netlist $openroad flow/checks/check_area.tcl"
+      make_input area "$bad_dir/area_input.log" TEST_DB="$database" \
+        TEST_OUT="$bad_dir/area.odb" $openroad tests/checks/stretch_outline.tcl || continue
+      run_check "area with a wider outline and 30% SLVT" "$bad_dir/area.log" fail \
+        "CHECK_DB=$bad_dir/area.odb CHECK_NETLIST=$netlist $openroad flow/checks/check_area.tcl" \
+        "^FAIL utilization: " "^FAIL die_ratio: " "^FAIL core_ratio: " "^FAIL slvt_share: 30\." \
+        "^CHECK area FAIL: "
       ;;
 
     *)
