@@ -1,6 +1,6 @@
 #!/bin/bash
 # Bad-input tests of the layout checks
-# Usage: tests/checks/bad_inputs.sh slots|area ...
+# Usage: tests/checks/bad_inputs.sh slots|area|clock ...
 
 set -u
 bad_dir=${BAD_DIR:-build/reports/bad}
@@ -85,6 +85,24 @@ for check in "$@"; do
         "CHECK_DB=$bad_dir/area.odb CHECK_NETLIST=$netlist $openroad flow/checks/check_area.tcl" \
         "^FAIL utilization: " "^FAIL die_ratio: " "^FAIL core_ratio: " "^FAIL slvt_share: 30\." \
         "^CHECK area FAIL: "
+      ;;
+
+    clock)
+      # The clock-path slew limit comes from a test SDC, since the functional one sets none.
+      database=${CLOCK_DB:-build/flow/4_cts.odb}
+      sdc=tests/cases/clock_slew_limit/func.sdc
+      late_sram='latency max [0-9.]+ ps at u_record_buffer\.u_bank1\.u_ram/clk$'
+      run_check "clock on $database" "$bad_dir/clock_good.log" any \
+        "CHECK_DB=$database CHECK_SDC=$sdc $openroad flow/checks/check_clock.tcl" \
+        "^\[slow\] PASS slew fabric_clk: " "^\[fast\] PASS slew fabric_clk: " "!$late_sram"
+      make_input clock "$bad_dir/clock_input.log" TEST_DB="$database" \
+        TEST_OUT="$bad_dir/clock.odb" $openroad tests/checks/slow_clock_branch.tcl || continue
+      run_check "clock with a late SRAM branch and a weak fabric leaf" "$bad_dir/clock.log" fail \
+        "CHECK_DB=$bad_dir/clock.odb CHECK_SDC=$sdc $openroad flow/checks/check_clock.tcl" \
+        "^\[slow\] Clock core_clk: $late_sram" "^\[fast\] Clock core_clk: $late_sram" \
+        "^\[slow\] FAIL insertion core_clk: " "^\[slow\] FAIL skew core_clk: " \
+        "^\[slow\] FAIL slew fabric_clk: " "^\[fast\] FAIL slew fabric_clk: " \
+        "^CHECK clock FAIL: slow: .*; fast: "
       ;;
 
     *)
