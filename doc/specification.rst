@@ -445,10 +445,10 @@ item                                                                            
 ===================================================================================  ==========
 five 256x128 macros (16.72 x 84.0 um)                                                7,022 um²
 three 256x256 macros (33.25 x 84.0 um)                                               8,379 um²
-synthesized cell area (first synthesis, 61,858 cells; an estimate until RTL freeze)  7,596 um²
-core area at 53%                                                                     43,391 um²
-core height, 68 steps of 2.16 um                                                     146.88 um
-core width                                                                           295.49 um
+synthesized cell area (53,559 cells at PHASES = 9; an estimate until RTL freeze)     6,886 um²
+core area at 53%                                                                     42,051 um²
+core height, 67 steps of 2.16 um                                                     144.72 um
+core width                                                                           290.74 um
 core margin on each side                                                             2.16 um
 ===================================================================================  ==========
 
@@ -463,7 +463,7 @@ the eastern one is not (R0). The register columns stand in the channel between t
 groups stand back to back with only their two halos (1.08 um each) between them, and the four
 channels share the rest of the width equally:
 
-   channel = (295.49 − 183.35 − 3 x 2.16) / 4 = 26.35 um (rounded down to whole sites)
+   channel = (290.74 − 183.35 − 3 x 2.16) / 4 = 25.16 um (rounded down to whole sites)
 
 .. table:: Register columns and channel need
 
@@ -483,8 +483,8 @@ rows of 0.27 um and need about two scan flops (1.35 um each) a row. A 256x128 ma
 0.288 um and needs about one. A column that serves facing macros stands in the middle of their
 channel, and a column shared across channels stands beside the middle macro's pins. The write
 span adds hold delay cells (about 0.43 um a bit) for the 50 ps hold at the SRAM inputs. The need
-assumes 60% cell density plus both halos, so the 26 um channels leave room for the first stages
-of the logic that the columns feed. South of the band, 61.8 um of rows hold the sampler's adder
+assumes 60% cell density plus both halos, so the 25 um channels leave room for the first stages
+of the logic that the columns feed. South of the band, 59.6 um of rows hold the sampler's adder
 tree under the pixel pair, the passes under the record and estimate pairs, the AHB slave and bridge
 in the southwest, and the output stream at the east edge. The floorplan script stops when a
 channel would be narrower than four halos (4.32 um).
@@ -574,7 +574,7 @@ column's leaf, so the macros are balanced with their columns.
    ==================================================  ===
    segment                                             ps
    ==================================================  ===
-   trunk, 221 um on M7, four BUFx12f SLVT stages       100
+   trunk, 218 um on M7, four BUFx12f SLVT stages       100
    clock gate (ICG, about 12 fF)                       45
    balanced tree, four LVT stages to the leaf buffers  160
    leaf nets                                           15
@@ -677,24 +677,26 @@ through the output comparison.
 Own scripts
 -----------
 
+Each script is seen to fail once on a bad input, and ``tests/checks/bad_inputs.sh`` repeats those
+cases.
+
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 34 66
 
    * - script
      - measures
-   * - slot report
-     - each scripted register's distance from its slot on the routed database (at most 2 um)
-   * - insertion and skew
+   * - ``flow/checks/check_slots.tcl``
+     - each sliced register's distance from its slot (at most 2 um), and none missing
+   * - ``flow/checks/check_clock.tcl``
      - core_clk insertion delay (at most 350 ps) and skew (at most 80 ps) over every flip-flop
-       and SRAM clock pin, at every corner
-   * - utilization and Vt share
-     - starting utilization (53%) and the SLVT share of all cells (at most 25%)
-   * - clock-pin slew
-     - slew at every pin of the clock tree (buffers, gates and clock pins) at every corner and
-       mode, where the SDC limits clock-path slew
-   * - scan-shift flush
-     - a pattern shifted through every chain in shift mode arrives intact at its scan_out
-   * - four-state reset check
-     - a short Icarus simulation from an unknown state in which no control output is unknown
-       after the resets
+       and SRAM clock pin, at SS and FF, and the slew at every pin of a clock tree wherever the
+       constraints set a clock-path transition limit
+   * - ``flow/checks/check_area.tcl``
+     - starting utilization (53% within half a point), core and die aspect ratio (2.0 within 0.1)
+       and the SLVT share of the standard cells (at most 25%)
+   * - ``tests/scan_shift.tcl``
+     - a pattern shifted through every chain of the netlist arrives intact at its scan_out
+   * - ``tests/reset_four_state.tcl``
+     - an Icarus simulation of the netlist from an unknown state in which no control output is
+       unknown after the resets
