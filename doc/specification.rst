@@ -621,8 +621,8 @@ Testbench runs
        gaps end during the previous frame's drain
      - output against the model; a frame waits at most 511 cycles for its row boundary
    * - bubbles
-     - the heights case with random bubbles on both inputs and random drops of intensity_tready
-       (25% each by default)
+     - the heights, workload and markers cases, each with its own seed, with random bubbles on
+       both inputs and random drops of intensity_tready (25% each by default)
      - output against the model with the SRAMs driving X when idle
    * - core_reset
      - core resets of the minimum length in the leading rows, in rows whose outputs are leaving
@@ -634,7 +634,7 @@ Testbench runs
      - a fabric reset in mid-frame during the workload case
      - output and counters against the model; the full rate is kept
    * - both_resets
-     - both resets from a random start at the minimum length; both in mid-traffic, released in
+     - both resets from a random start state (every flop randomized) at the minimum length; both in mid-traffic, released in
        either order; each reset alone and both swept across every cycle of a bridge write
      - an ID read and a weight write in the first cycle after each release, checked by
        read-back; a write answered OKAY stays and none comes back; a frame then matches the model
