@@ -104,6 +104,7 @@ module jacobi_pass
   // verilator lint_off UNUSEDSIGNAL
     logic [13:0] center;
   // verilator lint_on UNUSEDSIGNAL
+    logic [1:0]  center_macro;
 
     assign target       = position_add(line, well, LEAD + 1);
     assign read[s]      = target[2:0] == 3'd0 && neighbour_ok(descriptors, target[11:9], OFFSET);
@@ -113,9 +114,15 @@ module jacobi_pass
 
     assign center = position_add(line, well, LEAD - 2);
 
+    // Index the column through a net, not a function call. With line
+    // coverage, Verilator 5.046 selects from this three-entry array of wide
+    // words with the index left over from the previous evaluation when the
+    // index is a function call.
+    assign center_macro = macro_of(line_add(center[13:9], OFFSET));
+
     always_ff @(posedge stage_clk) begin
       if (center[2:0] == 3'd0) begin
-        stream[s] <= estimate_column[macro_of(line_add(center[13:9], OFFSET))];
+        stream[s] <= estimate_column[center_macro];
       end
     end
 
@@ -133,6 +140,7 @@ module jacobi_pass
   // verilator lint_off UNUSEDSIGNAL
   logic [13:0] record_center;
   // verilator lint_on UNUSEDSIGNAL
+  logic [1:0]  record_macro;
 
   assign record_target    = position_add(line, well, RECORD_LEAD + 1);
   assign record_read      = record_target[1:0] == 2'd0 && descriptors[record_target[11:9]].valid;
@@ -140,9 +148,12 @@ module jacobi_pass
   assign record_read_word = record_target[8:2];
   assign record_center    = position_add(line, well, RECORD_LEAD - 2);
 
+  // Index the column through a net, as for the estimate streams
+  assign record_macro = macro_of(record_center[13:9]);
+
   always_ff @(posedge stage_clk) begin
     if (record_center[1:0] == 2'd0) begin
-      record_stream <= record_column[macro_of(record_center[13:9])];
+      record_stream <= record_column[record_macro];
     end
   end
 
