@@ -57,6 +57,11 @@ proc source_port {net} {
   return $port
 }
 
+proc pin_center {bterm} {
+  set pin [$bterm getBBox]
+  list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+}
+
 proc center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -144,7 +149,7 @@ proc loop_order {insts} {
   concat [serpentine $west 1] [serpentine $east 0]
 }
 
-# Flop that the domain's reset synchronizer clears synchronously
+# Find the flops that each domain's reset synchronizer clears synchronously
 # The flop's name must show a synchronous reset, and the synchronizer's reset or port_block
 # register must drive its D through at most two gates besides buffers.
 proc reaches_register {net levels registers} {
@@ -160,42 +165,16 @@ proc reaches_register {net levels registers} {
   return 0
 }
 
-proc is_reset_flop {inst registers} {
-  expr {[regexp {\$_SDFFE?_P[PN][01]P?_$} [$inst getName]]
-        && [reaches_register [[$inst findITerm D] getNet] 2 $registers]}
-}
-
-# End a chain on a reset flop on the way from its last flop to its scan_out pin
-# In function mode scan_out then shows a known value once the reset has been applied.
-proc end_on_reset_flop {order registers port} {
-  global block
-  lassign [center [lindex $order end]] last_x last_y
-  set pin [[$block findBTerm $port] getBBox]
-  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set best -1
-  set best_detour 0
-  set index 0
-  foreach inst $order {
-    if {[is_reset_flop $inst $registers]} {
-      lassign [center $inst] x y
-      set detour [expr {abs($x - $last_x) + abs($y - $last_y) + abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best < 0 || $detour <= $best_detour} {
-        set best $index
-        set best_detour $detour
-      }
-    }
-    incr index
-  }
-  if {$best < 0} {
-    utl::error FLW 50 "No flop of the chain to $port has a synchronous reset."
-  }
-  concat [lreplace $order $best $best] [list [lindex $order $best]]
-}
-
+set reset_flops {}
 foreach domain $domains {
   if {![dict exists $reset_registers $domain] || [llength [dict get $reset_registers $domain]] != 2} {
     utl::error FLW 51 "The reset synchronizer registers on $domain are not found."
+  }
+  foreach inst [dict get $flops $domain] {
+    if {[regexp {\$_SDFFE?_P[PN][01]P?_$} [$inst getName]]
+        && [reaches_register [[$inst findITerm D] getNet] 2 [dict get $reset_registers $domain]]} {
+      dict set reset_flops $inst $domain
+    }
   }
 }
 
@@ -207,12 +186,61 @@ set chains {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $total / $core_chains}]
   set last [expr {($chain + 1) * $total / $core_chains - 1}]
-  set order [loop_order [lmap member [lrange $by_x $first $last] {lindex $member 1}]]
-  lappend chains [end_on_reset_flop $order [dict get $reset_registers core_clk] "scan_out\[$chain\]"]
+  lappend chains [loop_order [lmap member [lrange $by_x $first $last] {lindex $member 1}]]
 }
-set order [loop_order [dict get $flops fabric_clk]]
-lappend chains [end_on_reset_flop $order [dict get $reset_registers fabric_clk] "scan_out\[$core_chains\]"]
+lappend chains [loop_order [dict get $flops fabric_clk]]
 set chain_clock [concat [lrepeat $core_chains core_clk] fabric_clk]
+
+# End every chain on a reset flop on the way from its last flop to its scan_out pin
+# In function mode scan_out then shows a known value once the reset has been applied. A
+# chain without a reset flop of its own takes the best one of another chain of its clock and
+# gives that chain its own flop nearest to it, so that the lengths stay equal.
+proc distance {from to} {
+  expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+
+set ends {}
+set borrowed 0
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set order [lindex $chains $chain]
+  set last [center [lindex $order end]]
+  set pin [pin_center [$block findBTerm "scan_out\[$chain\]"]]
+  set others [lsearch -all -exact $chain_clock [lindex $chain_clock $chain]]
+  set others [lsearch -all -inline -not -exact $others $chain]
+  set best ""
+  foreach donors [list $chain $others] {
+    foreach donor $donors {
+      foreach inst [lindex $chains $donor] {
+        if {![dict exists $reset_flops $inst] || $inst in $ends} continue
+        set detour [expr {[distance $last [center $inst]] + [distance [center $inst] $pin]}]
+        if {$best eq "" || $detour < $best_detour} {
+          set best $inst
+          set best_chain $donor
+          set best_detour $detour
+        }
+      }
+    }
+    if {$best ne ""} break
+  }
+  if {$best eq ""} {
+    utl::error FLW 50 "No flop on [lindex $chain_clock $chain] has a synchronous reset."
+  }
+  if {$best_chain != $chain} {
+    set nearest [lindex [lsort -integer -index 0 [lmap inst $order {list [distance [center $inst] [center $best]] $inst}]] 0 1]
+    set index [lsearch -exact $order $nearest]
+    set order [lreplace $order $index $index]
+    set donor_order [lindex $chains $best_chain]
+    set index [lsearch -exact $donor_order $best]
+    lset chains $best_chain [lreplace $donor_order $index $index $nearest]
+    incr borrowed
+  } else {
+    set index [lsearch -exact $order $best]
+    set order [lreplace $order $index $index]
+  }
+  lset chains $chain [concat $order [list $best]]
+  lappend ends $best
+}
+puts "Scan stitch: [dict size $reset_flops] flops cleared by a reset synchronizer, $borrowed chain ends taken from a neighbouring chain"
 
 # Net on an output pin, created if the pin has none
 proc output_net {iterm name} {
@@ -225,13 +253,12 @@ proc output_net {iterm name} {
   return $net
 }
 
-# Place a new cell at a port's pin, inside the core
-proc place_at_port {inst bterm} {
+# Place a new cell at a point, inside the core
+proc place_at {inst point} {
   global block
-  set pin [$bterm getBBox]
   set core [$block getCoreArea]
-  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
-  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  set x [expr {min(max([lindex $point 0], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max([lindex $point 1], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
@@ -275,7 +302,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     utl::error FLW 44 "scan_in\[$chain\] already has loads."
   }
   set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
-  place_at_port $buffer $in_port
+  place_at $buffer [pin_center $in_port]
   lappend added_buffers $buffer
   [$buffer findITerm $buffer_input] connect $in_net
   set previous [output_net [$buffer findITerm $buffer_output] scan_chain${chain}_in]
@@ -289,8 +316,9 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     incr position
   }
 
-  # Drive scan_out from the last QN through a new buffer at its pin
-  # The tie and the buffers that the flow placed between it and the port are removed.
+  # Drive scan_out from the last QN through a new buffer beside the last flop
+  # The buffer, not the flop, drives the wire to the pin, which can be 200 um long. The tie
+  # and the buffers that the flow placed between it and the port are removed.
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   set out_net [$out_port getNet]
   if {[llength [$out_net getITerms]] > 1} {
@@ -298,7 +326,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   }
   remove_driver [driving_inst $out_net]
   set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
-  place_at_port $buffer $out_port
+  place_at $buffer [center [lindex $members end]]
   lappend added_buffers $buffer
   [$buffer findITerm $buffer_input] connect $previous
   [$buffer findITerm $buffer_output] connect $out_net
@@ -337,9 +365,11 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     utl::error FLW 47 "Chain $chain traces to [llength $traced] flops in another order than it was stitched."
   }
 
-  # Estimate the added wire, scan_in buffer to scan_out driver
-  set points [concat [list [center $inst]] [lmap member $members {center $member}] \
-    [list [center [driving_inst [[$block findBTerm "scan_out\[$chain\]"] getNet]]]]]
+  # Estimate the added wire from pin to pin
+  set out_driver [driving_inst [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+  set points [concat [list [pin_center [$block findBTerm "scan_in\[$chain\]"]] [center $inst]] \
+    [lmap member $members {center $member}] \
+    [list [center $out_driver] [pin_center [$block findBTerm "scan_out\[$chain\]"]]]]
   set wire 0
   set longest 0
   foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
