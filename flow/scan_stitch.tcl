@@ -240,7 +240,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   lset chains $chain [concat $order [list $best]]
   lappend ends $best
 }
-puts "Scan stitch: [dict size $reset_flops] flops cleared by a reset synchronizer, $borrowed chain ends taken from a neighbouring chain"
+puts "Scan stitch: [dict size $reset_flops] flops cleared by a reset synchronizer, $borrowed chain ends taken from another chain of their clock"
 
 # Net on an output pin, created if the pin has none
 proc output_net {iterm name} {
