@@ -294,12 +294,12 @@ flop has one, and every clock gate is open while reset is asserted.
 Reset lengths
 -------------
 
-================  ==================================================================  ========
-reset             minimum low time                                                    at 960 ps
-================  ==================================================================  ========
-``core_rst_n``    16 core_clk cycles and 6 fabric_clk cycles, whichever is longer     15.36 ns
-``fabric_rst_n``  16 core_clk cycles and 6 fabric_clk cycles, whichever is longer     15.36 ns
-================  ==================================================================  ========
+================  ================================================================  =============
+reset             minimum low time                                                  function mode
+================  ================================================================  =============
+``core_rst_n``    16 core_clk cycles and 6 fabric_clk cycles, whichever is longer   15.36 ns
+``fabric_rst_n``  16 core_clk cycles and 6 fabric_clk cycles, whichever is longer   15.36 ns
+================  ================================================================  =============
 
 The lengths are set by what each reset must clear, counted in edges after the raw pin falls:
 
