@@ -218,6 +218,8 @@ module extractor_tb;
   longint input_stall_count = 0;
   longint output_stall_count = 0;
   longint wells_out_count = 0;
+  bit  stall_times_on = 1'b0;
+  real stall_time [longint];
   int  mismatches = 0;
 
   // Fabric reset events, for the AHB master
@@ -255,6 +257,7 @@ module extractor_tb;
     if (finished)
       return;
     finished = 1'b1;
+    report_wait_states();
     $display("INFO %0.3f ns test=%s done: %0d errors, %0d port rule violations, %0d output mismatches",
              $realtime, test_name, errors, port_violations, mismatches);
     if (errors == 0 && port_violations == 0 && mismatches == 0)
@@ -381,8 +384,11 @@ module extractor_tb;
       record_index++;
     if (intensity_tvalid && intensity_tready)
       intensity_taken();
-    if (intensity_tvalid && !intensity_tready)
+    if (intensity_tvalid && !intensity_tready) begin
       output_stall_count++;
+      if (stall_times_on)
+        stall_time[output_stall_count] = $realtime;
+    end
 
     // Choose the next beats
     if (!pixel_run)
@@ -467,6 +473,7 @@ module extractor_tb;
   logic [31:0] ahb_result_data = '0;
   int          ahb_result = OKAY;
   int          ahb_result_waits = 0;
+  real         ahb_address_ns = 0.0;
 
   task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [2:0] size,
                               input logic [31:0] write_data, output logic [31:0] read_data,
@@ -488,6 +495,70 @@ module extractor_tb;
     read_data = ahb_result_data;
     response = ahb_result;
     ahb_busy = 1'b0;
+  endtask
+
+  // Wait states by access kind. A read of ID, an idle transfer and the
+  // ERROR of a bad size, alignment or ID write take none beyond the ERROR's
+  // first cycle. A bridge access is performed at least 5.4 ns after its
+  // address phase, so it completes no earlier than the third edge, and it
+  // takes about six cycles, so seven are allowed, plus the ERROR cycle.
+  localparam int BRIDGE_WAIT_MIN = 2;
+  localparam int BRIDGE_WAIT_MAX = 6;
+  localparam int ACCESS_KINDS = 5;
+  int wait_min [ACCESS_KINDS] = '{default: 1000};
+  int wait_max [ACCESS_KINDS] = '{default: -1};
+  int wait_count [ACCESS_KINDS] = '{default: 0};
+
+  task automatic check_wait_states(input int waits);
+    bit selected;
+    bit aligned;
+    bit identifier;
+    string direction;
+    int kind;
+    int low;
+    int high;
+    selected = ahb_request_select && ahb_request_transfer[1];
+    aligned = ahb_request_size == 3'b010 && ahb_request_address[1:0] == 2'b00;
+    identifier = ahb_request_address[11:2] == REG_ID[11:2];
+    direction = "read";
+    if (ahb_request_write)
+      direction = "write";
+    if (!selected) begin
+      kind = 0;
+      low = 0;
+      high = 0;
+    end else if (aligned && identifier && !ahb_request_write) begin
+      kind = 1;
+      low = 0;
+      high = 0;
+    end else if (!aligned || identifier) begin
+      kind = 2;
+      low = 1;
+      high = 1;
+    end else begin
+      kind = hresp ? 4 : 3;
+      low = BRIDGE_WAIT_MIN + (hresp ? 1 : 0);
+      high = BRIDGE_WAIT_MAX + (hresp ? 1 : 0);
+    end
+    wait_count[kind]++;
+    if (waits < wait_min[kind])
+      wait_min[kind] = waits;
+    if (waits > wait_max[kind])
+      wait_max[kind] = waits;
+    if (kind < 3 && hresp != (kind == 2))
+      fail($sformatf("%s of 0x%03h with HSIZE %0d HTRANS %0d answered %s", direction, ahb_request_address,
+                     ahb_request_size, ahb_request_transfer, response_name(hresp ? ERROR : OKAY)));
+    if (waits < low || waits > high)
+      fail($sformatf("%s of 0x%03h took %0d wait states, expected %0d to %0d", direction, ahb_request_address,
+                     waits, low, high));
+  endtask
+
+  task automatic report_wait_states();
+    string names [ACCESS_KINDS] = '{"idle", "ID read", "local ERROR", "bridge OKAY", "bridge ERROR"};
+    for (int kind = 0; kind < ACCESS_KINDS; kind++)
+      if (wait_count[kind] > 0)
+        $display("INFO AHB %s: %0d transfers, %0d to %0d wait states", names[kind], wait_count[kind],
+                 wait_min[kind], wait_max[kind]);
   endtask
 
   initial begin : ahb_master
@@ -516,6 +587,7 @@ module extractor_tb;
           if (waits > AHB_WAIT_LIMIT)
             fatal($sformatf("AHB address phase at 0x%03h never accepted", ahb_request_address));
         end while (!hready && fabric_reset_events == events);
+        ahb_address_ns = $realtime;
 
         // Data phase
         if (fabric_reset_events == events) begin
@@ -533,6 +605,7 @@ module extractor_tb;
 
         if (fabric_reset_events == events) begin
           ahb_result_waits = waits - 1;
+          check_wait_states(waits - 1);
           ahb_result = hresp ? ERROR : OKAY;
           ahb_result_data = hrdata;
           #(FABRIC_DRIVE_NS);
@@ -1333,12 +1406,66 @@ module extractor_tb;
     check_counters(1'b1);
   endtask
 
+  // Hold the sink, so OUTPUT_STALL counts in every cycle, and take
+  // snapshots from idle. The specification performs an access 5.4 ns to
+  // 7.3 ns after its address phase, and the copy holds the events of the
+  // earlier cycles. One more cycle is allowed below for the event to reach
+  // the counter. A late or repeated perform shows as a later count.
+  localparam real PERFORM_EARLIEST_NS = 5.4;
+  localparam real PERFORM_LATEST_NS = 7.3;
+  localparam int SNAPSHOT_SAMPLES = 24;
+
+  task automatic snapshot_timing(output logic [31:0] wells_held);
+    int response;
+    logic [31:0] data;
+    real address_ns;
+    real low_ns;
+    real high_ns;
+    real lead_min = 1.0e9;
+    real lead_max = -1.0e9;
+    wait (output_index >= 10);
+    sink_run = 1'b0;
+    stall_times_on = 1'b1;
+    core_cycles(8);
+    wells_held = 32'(wells_out_count);
+    low_ns = PERFORM_EARLIEST_NS - 2.0 * core_period_ns;
+    high_ns = PERFORM_LATEST_NS - core_period_ns;
+    for (int i = 0; i < SNAPSHOT_SAMPLES; i++) begin
+      real lead_ns;
+      fabric_cycles(4);
+      core_cycles(random_range(0, 5));
+      write_expect(REG_CTRL, CTRL_ENABLE | CTRL_SNAPSHOT, OKAY, "snapshot while the sink stalls");
+      address_ns = ahb_address_ns;
+      read_register(REG_OUTPUT_STALL, data, response);
+      if (response != OKAY || !stall_time.exists(longint'(data))) begin
+        fail($sformatf("snapshot %0d while the sink stalls: OUTPUT_STALL %0d (%s) is no stall count of this hold",
+                       i, data, response_name(response)));
+        continue;
+      end
+      lead_ns = stall_time[longint'(data)] - address_ns;
+      if (lead_ns < lead_min)
+        lead_min = lead_ns;
+      if (lead_ns > lead_max)
+        lead_max = lead_ns;
+      if (lead_ns < low_ns || lead_ns > high_ns)
+        fail($sformatf("snapshot %0d holds the stalls up to %0.2f ns after its address phase, expected %0.2f to %0.2f",
+                       i, lead_ns, low_ns, high_ns));
+    end
+    read_expect(REG_WELLS_OUT, wells_held, 32'hFFFF_FFFF, OKAY, "WELLS_OUT while the sink stalls");
+    $display("INFO %0.3f ns %0d snapshots while the sink stalls: last stall counted %0.2f to %0.2f ns after the address phase",
+             $realtime, SNAPSHOT_SAMPLES, lead_min, lead_max);
+    stall_times_on = 1'b0;
+    stall_time.delete();
+    sink_run = 1'b1;
+  endtask
+
   task automatic test_registers();
     int response;
     logic [31:0] status_idle;
     logic [9:0] pattern [MAX_PHASES * 9];
     logic [11:0] unmapped [8];
     logic [11:0] read_only [8];
+    logic [31:0] wells_held;
 
     power_on_reset();
     load_case(case_name == "" ? "single" : case_name, 1);
@@ -1505,8 +1632,9 @@ module extractor_tb;
     wait_frames_started(1, "registers");
     read_expect(REG_STATUS, {height_mem[0], 3'b000, 5'(phases), 8'h03}, 32'hFFFF_FFFF, OKAY, "STATUS in the frame");
     read_expect(REG_CTRL, CTRL_ENABLE, 32'hFFFF_FFFF, OKAY, "COMMIT cleared by the frame start");
+    snapshot_timing(wells_held);
     finish_traffic();
-    read_expect(REG_WELLS_OUT, 32'h0, 32'hFFFF_FFFF, OKAY, "WELLS_OUT before the snapshot");
+    read_expect(REG_WELLS_OUT, wells_held, 32'hFFFF_FFFF, OKAY, "WELLS_OUT before the snapshot");
     read_expect(REG_STATUS, {height_mem[0], 3'b000, 5'(phases), 8'h00}, 32'hFFFF_FFFF, OKAY, "STATUS after the frame");
     check_counters(1'b1);
 
