@@ -66,7 +66,8 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 # Scan ports
 # Chains 0 to 7 run on core_clk and chain 8 on fabric_clk. The ports carry nothing in this
 # mode, and get 30% of their clock's period so that the flow times the shift paths and the
-# scan enable tree, which it leaves free.
+# scan enable tree, which it leaves free. The scan enable counts from core_clk alone, and
+# reaches the fabric chain across the crossing bound.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core -max 288 [concat $core_scan_inputs [get_ports scan_en]]
@@ -75,8 +76,6 @@ set_output_delay {*}$core -max 288 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 set_input_delay {*}$fabric -max 750 [get_ports {scan_in[8]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[8]}]
-set_input_delay {*}$fabric -max 750 -add_delay [get_ports scan_en]
-set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$fabric -max 750 [get_ports {scan_out[8]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[8]}]
 

@@ -29,6 +29,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Record the synthesized cell area for the floorplan check
+odb::dbDoubleProperty_create $block synthesized_cell_area_um2 $cell_area
+
 # Size the core
 # The height is a whole number of 2.16 um steps (8 rows), which puts the macros' pins on M4
 # tracks when they stand flush with the north edge. The width then takes the exact area.
@@ -120,19 +123,21 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid
-# M8 straps sit between the M6 straps, VDD and VSS two M6 pitches apart, so that the stacked
-# vias from M5 to M8 land on M6 and M7 clear of the other supply.
+# M7 straps join M6 to the M8 and M9 mesh. With stacked vias from M5 to M8 and landings only
+# on M6 and M7, check_power_grid finds the rails cut off from the mesh.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 5.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 1.8
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 1.8
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Build the SRAM grid
@@ -141,8 +146,11 @@ define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE -h
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M5 M8}
 pdngen
+
+# Check that every supply pin reaches the M9 pins
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
 
 # Place pins by interface
 # Each group is spread in name order over its share of the edge. West and east pins stay

@@ -44,7 +44,9 @@ set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* *_ASAP7
 set design_name extractor
 set rtl_package rtl/extractor_pkg.sv
 set synth_dont_use [concat $kit_dont_use {SDF* ICG*}]
-set synth_delay_target_ps 700
+# ORFS's area script maps for delay (map -B 0.9, then sizing and buffering), which closed the
+# sampler and pass stages where Yosys's default delay script left them 190 ps short.
+set abc_script $::env(FLOW_HOME)/scripts/abc_area.script
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set pass_buffer {BUFx2_ASAP7_75t_L A Y}

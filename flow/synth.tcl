@@ -16,11 +16,11 @@ foreach file [lsort [glob rtl/*.sv]] {
 read_slang --top $design_name --keep-hierarchy --ignore-assertions {*}$sources
 hierarchy -check -top $design_name
 
-# Map generic logic without ABC and without the kit's adder cells
+# Map generic logic without ABC and without the kit's adder cells, multipliers Booth-encoded
 # The synchronizers stay separate modules until their flops are named, so that every stage
 # carries its instance path and stays recognisable to scan insertion.
 setattr -mod -set keep_hierarchy 1 {*synchronizer$*}
-synth -top $design_name -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $design_name -flatten -noabc -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 # Name each flop after the register it holds
 splitnets
@@ -43,7 +43,7 @@ set channel [open $constraint_file w]
 puts $channel "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $channel "set_load 4.0"
 close $channel
-abc {*}$liberty_args {*}$dont_use_args -constr $constraint_file -D $synth_delay_target_ps
+abc -script $abc_script {*}$liberty_args {*}$dont_use_args -constr $constraint_file
 
 # Clean up and tie constants
 setundef -zero

@@ -1,0 +1,138 @@
+# Extractor build
+
+SHELL := /bin/bash
+NUM_CORES ?= 4
+BUILD := build/flow
+LOGS := $(BUILD)/logs
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+YOSYS := yosys
+OPENROAD := openroad -no_init -no_splash -exit
+OPENROAD_GUI := env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit
+
+export BUILD_DIR := $(BUILD)
+export NUM_CORES
+export TMPDIR := /tmp
+
+RTL := $(sort $(wildcard rtl/*.sv))
+SETTINGS := flow/settings.tcl
+CONSTRAINTS := constraints/func.sdc /opt/signoff/sdc.tcl
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan scanswap slice place image check-floorplan check-floorplan-test \
+	cases bench early ci clean-flow FORCE
+
+all: place
+
+# Content stamps
+# A stamp holds the hash of a stage's inputs and tool version, and is rewritten only when that
+# hash changes, so a stage reruns on a change of content and never on a date alone.
+define stamp
+	@mkdir -p $(LOGS)
+	@{ sha256sum $(2); $(3); } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "Inputs of $(notdir $(basename $(1))) changed"; fi
+endef
+
+# Stage runs
+# Each run keeps its log, and its wall time and peak memory in a .time file beside it.
+define run
+	@echo "Running $(1)"
+	@/usr/bin/time -f "$(1): %e s, %M kB peak" -o $(LOGS)/$(1).time $(2) > $(LOGS)/$(1).log 2>&1 \
+		|| { tail -30 $(LOGS)/$(1).log; echo "$(1) failed, see $(LOGS)/$(1).log"; exit 1; }
+	@cat $(LOGS)/$(1).time
+endef
+
+# Synthesis
+SYNTH_KIT := $(FLOW_HOME)/scripts/abc_area.script $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+$(BUILD)/1_synth.stamp: FORCE
+	$(call stamp,$@,$(RTL) flow/synth.tcl $(SETTINGS) $(SYNTH_KIT),$(YOSYS) -V)
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
+	$(call run,1_synth,$(YOSYS) -c flow/synth.tcl)
+	@grep -E "cells$$|Chip area" $(BUILD)/reports/synth_stat.txt
+
+synth: $(BUILD)/1_synth.v
+
+# Floorplan, macros, pins, taps and power grid
+$(BUILD)/2_1_floorplan.stamp: $(BUILD)/1_synth.v FORCE
+	$(call stamp,$@,$< flow/floorplan.tcl $(SETTINGS) $(CONSTRAINTS),openroad -version)
+
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/2_1_floorplan.stamp
+	$(call run,2_1_floorplan,$(OPENROAD) flow/floorplan.tcl)
+	@cat $(BUILD)/reports/floorplan.txt
+
+floorplan: $(BUILD)/2_1_floorplan.odb
+
+# Scan flop swap
+$(BUILD)/2_2_scan.stamp: $(BUILD)/2_1_floorplan.odb FORCE
+	$(call stamp,$@,$< flow/scan_swap.tcl $(SETTINGS),openroad -version)
+
+$(BUILD)/2_2_scan.odb: $(BUILD)/2_2_scan.stamp
+	$(call run,2_2_scan,$(OPENROAD) flow/scan_swap.tcl)
+	@head -2 $(BUILD)/reports/scan_swap.txt
+
+scanswap: $(BUILD)/2_2_scan.odb
+
+# Register columns beside the SRAM pins
+$(BUILD)/2_3_slice.stamp: $(BUILD)/2_2_scan.odb FORCE
+	$(call stamp,$@,$< flow/slice.tcl $(SETTINGS),openroad -version)
+
+$(BUILD)/2_3_slice.odb: $(BUILD)/2_3_slice.stamp
+	$(call run,2_3_slice,$(OPENROAD) flow/slice.tcl)
+	@head -2 $(BUILD)/reports/slice.txt
+
+slice: $(BUILD)/2_3_slice.odb
+
+# Placement
+$(BUILD)/3_place.stamp: $(BUILD)/2_3_slice.odb FORCE
+	$(call stamp,$@,$< flow/place.tcl $(SETTINGS) $(CONSTRAINTS),openroad -version)
+
+$(BUILD)/3_place.odb: $(BUILD)/3_place.stamp
+	$(call run,3_place,$(OPENROAD) flow/place.tcl)
+	@cat $(BUILD)/reports/place.txt
+
+# Layout picture
+$(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/image.tcl
+	$(call run,3_place_image,$(OPENROAD_GUI) flow/image.tcl)
+
+place: $(BUILD)/3_place.odb $(BUILD)/3_place.png
+
+image: $(BUILD)/3_place.png
+
+# Floorplan and scan targets
+check-floorplan: $(BUILD)/3_place.odb
+	@echo "Checking the floorplan and scan targets on $<"
+	@CHECK_DB=$< $(OPENROAD) flow/check_floorplan.tcl 2>&1 | grep -E "^(PASS|FAIL|Check)"; exit $${PIPESTATUS[0]}
+
+# The check must fail on a macro that has left its place in the band
+check-floorplan-test: $(BUILD)/3_place.odb
+	@echo "Checking that a moved macro fails the floorplan check"
+	@CHECK_DB=$< CHECK_DEF=tests/cases/floorplan_moved_macro/moved_macro.def \
+		$(OPENROAD) flow/check_floorplan.tcl > $(LOGS)/check_floorplan_test.log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL|Check)" $(LOGS)/check_floorplan_test.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL macros: u_record_buffer.u_bank1.u_ram" $(LOGS)/check_floorplan_test.log; then \
+		echo "Moved macro rejected as expected"; \
+	else \
+		echo "The floorplan check passed a moved macro"; exit 1; \
+	fi
+
+# Test cases from the reference model
+cases:
+	$(PYTHON) model/extractor_model.py cases --out tests/cases
+
+# Sign-off: configuration, design and testbench
+bench:
+	$(SIGNOFF) run signoff/extractor.toml --only lock,design,bench --out build/signoff-bench -j $(NUM_CORES)
+
+# Sign-off: constraints and taps on the placed database
+early: $(BUILD)/3_place.odb
+	$(SIGNOFF) run signoff/extractor.toml --early $< -j $(NUM_CORES)
+
+ci: bench place check-floorplan check-floorplan-test early
+
+clean-flow:
+	rm -rf $(BUILD)
+
+FORCE:
