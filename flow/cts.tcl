@@ -112,7 +112,9 @@ puts "Clock tree: [llength $gates] clock gates split into [expr {[llength $gates
 
 # Build the trunk
 # Four SLVT BUFx16f run from the pin at the southwest corner to the centroid of the clock pins,
-# so that the port's BUFx2 drives one input next to the pin.
+# so that the port's BUFx2 drives one input next to the pin. A net never takes the name of
+# an instance, because SPEF names a net's inner nodes NET:INDEX and a reader then takes them
+# for pins.
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set trunk_stages 3
 set port_box [$block findBTerm core_clk]
@@ -132,7 +134,7 @@ set end_y [expr {$end_y / [llength $loads]}]
 set net $core_clock
 for {set stage 0} {$stage <= $trunk_stages} {incr stage} {
   set inst [odb::dbInst_create $block $trunk_master "core_clk_trunk_$stage"]
-  set output [odb::dbNet_create $block "core_clk_trunk_$stage"]
+  set output [odb::dbNet_create $block "core_clk_trunk_net_$stage"]
   $output setSigType CLOCK
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $output
