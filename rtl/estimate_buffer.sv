@@ -141,4 +141,79 @@ module estimate_buffer
     assign column[macro] = captured;
   end
 
+  // Schedule assertions. Each word keeps the line count of its last write
+  // (NEVER until the first after reset), and a read must find its own line
+  // there. Only the assertions read this state, so synthesis removes it.
+  localparam logic [4:0] NEVER = 5'd31;
+
+  logic       checking;
+  logic [4:0] written_line [3][256];
+
+  // Start checking at the first reset, because the state is random before it
+  initial checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
+  // Record the line of each write request
+  always_ff @(posedge stage_clk) begin
+    if (reset) begin
+      for (int macro = 0; macro < 3; macro++) begin
+        for (int word = 0; word < 256; word++) begin
+          written_line[macro][word] <= NEVER;
+        end
+      end
+    end else begin
+      if (y_write) begin
+        written_line[macro_of(y_write_line)][{HALF_Y, y_write_line[0], y_write_word}] <= y_write_line;
+      end
+      if (pass_write) begin
+        written_line[macro_of(pass_write_line)][{HALF_PASS, pass_write_line[0], pass_write_word}]
+          <= pass_write_line;
+      end
+    end
+  end
+
+  // Check each request step for one access a macro and for reads of written words
+  always @(posedge clk) begin
+    if (checking && !reset && advance) begin
+      assert (!(y_write && pass_write && macro_of(y_write_line) == macro_of(pass_write_line)))
+        else $error("estimate macro %0d has the y write and the pass-1 write in one step",
+                    macro_of(y_write_line));
+      for (int stream = 0; stream < 10; stream++) begin
+        assert (!(read[stream] && y_write && macro_of(read_line[stream]) == macro_of(y_write_line)))
+          else $error("estimate macro %0d has the y write and read stream %0d in one step",
+                      macro_of(y_write_line), stream);
+        assert (!(read[stream] && pass_write && macro_of(read_line[stream]) == macro_of(pass_write_line)))
+          else $error("estimate macro %0d has the pass-1 write and read stream %0d in one step",
+                      macro_of(pass_write_line), stream);
+        for (int other = stream + 1; other < 10; other++) begin
+          assert (!(read[stream] && read[other] && macro_of(read_line[stream]) == macro_of(read_line[other])))
+            else $error("estimate macro %0d has read streams %0d and %0d in one step",
+                        macro_of(read_line[stream]), stream, other);
+        end
+        assert (!read[stream]
+                || written_line[macro_of(read_line[stream])]
+                               [{read_half[stream], 1'(read_line[stream]), read_word[stream]}]
+                   == read_line[stream])
+          else $error("estimate read stream %0d of line %0d half %0d word %0d finds line %0d", stream,
+                      read_line[stream], read_half[stream], read_word[stream],
+                      written_line[macro_of(read_line[stream])]
+                                  [{read_half[stream], 1'(read_line[stream]), read_word[stream]}]);
+      end
+    end
+  end
+
+  // Check that a column loads exactly in the cycle after a read of its macro
+  always @(posedge clk) begin
+    if (checking && !reset) begin
+      assert ($past(reset) || read_done == $past({3{advance}} & request_enable & ~request_write))
+        else $error("estimate columns load %b after reads %b", read_done,
+                    $past({3{advance}} & request_enable & ~request_write));
+    end
+  end
+
 endmodule

@@ -205,4 +205,61 @@ module pixel_line_buffer (
   assign window_line  = tag_second.line;
   assign window_well  = tag_second.well;
 
+  // Schedule assertions. Each word keeps the line count of the row it last
+  // took (NEVER until the first write after reset). Only the assertions read
+  // this state, so synthesis removes it.
+  localparam logic [4:0] NEVER = 5'd31;
+
+  logic       checking;
+  logic [4:0] written_line [2][256];
+
+  // Start checking at the first reset, because the state is random before it
+  initial checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
+  // Record the row of each write request
+  always_ff @(posedge stage_clk) begin
+    if (reset) begin
+      for (int macro = 0; macro < 2; macro++) begin
+        for (int word = 0; word < 256; word++) begin
+          written_line[macro][word] <= NEVER;
+        end
+      end
+    end else if (write_next) begin
+      written_line[tag_first.line[0]][tag_first.well[8:1]] <= tag_first.line;
+    end
+  end
+
+  // Check each request step. A read serves row r, which is the next row at
+  // step 510, and each macro must then hold the one of rows r - 1 and r - 2
+  // that has its parity.
+  always @(posedge clk) begin
+    if (checking && !reset && advance) begin
+      assert (!(read_next && write_next))
+        else $error("pixel macro %0d has a read and a write in one step", tag_first.line[0]);
+      for (int macro = 0; macro < 2; macro++) begin
+        assert (!read_next
+                || written_line[macro][read_address_next]
+                   == extractor_pkg::line_add(line_count, int'(step == 9'd510) - 1
+                                              - int'((line_count[0] ^ (step == 9'd510)) == macro[0])))
+          else $error("pixel read of word %0d at line %0d step %0d finds row %0d in macro %0d",
+                      read_address_next, line_count, step, written_line[macro][read_address_next], macro);
+      end
+    end
+  end
+
+  // Check that a column loads exactly in the cycle after a read of its macro
+  always @(posedge clk) begin
+    if (checking && !reset) begin
+      assert ($past(reset) || read_done == $past({2{advance}} & request_enable & ~request_write))
+        else $error("pixel columns load %b after reads %b", read_done,
+                    $past({2{advance}} & request_enable & ~request_write));
+    end
+  end
+
 endmodule

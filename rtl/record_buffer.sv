@@ -135,4 +135,62 @@ module record_buffer
     assign column[macro] = captured;
   end
 
+  // Schedule assertions. Each word keeps the line count of its last write
+  // (NEVER until the first after reset), and a read must find its own line
+  // there. Only the assertions read this state, so synthesis removes it.
+  localparam logic [4:0] NEVER = 5'd31;
+
+  logic       checking;
+  logic [4:0] written_line [3][256];
+
+  // Start checking at the first reset, because the state is random before it
+  initial checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
+  // Record the line of each write request
+  always_ff @(posedge stage_clk) begin
+    if (reset) begin
+      for (int macro = 0; macro < 3; macro++) begin
+        for (int word = 0; word < 256; word++) begin
+          written_line[macro][word] <= NEVER;
+        end
+      end
+    end else if (write_next) begin
+      written_line[macro_of(line_count)][{line_count[0], step[8:2]}] <= line_count;
+    end
+  end
+
+  // Check each request step for one access a macro and for reads of written words
+  always @(posedge clk) begin
+    if (checking && !reset && advance) begin
+      for (int port = 0; port < 2; port++) begin
+        assert (!(write_next && read[port] && macro_of(line_count) == macro_of(read_line[port])))
+          else $error("record macro %0d has the write and the pass %0d read in one step",
+                      macro_of(line_count), port + 1);
+        assert (!read[port]
+                || written_line[macro_of(read_line[port])][{1'(read_line[port]), read_word[port]}]
+                   == read_line[port])
+          else $error("record pass %0d read of line %0d word %0d finds line %0d", port + 1,
+                      read_line[port], read_word[port],
+                      written_line[macro_of(read_line[port])][{1'(read_line[port]), read_word[port]}]);
+      end
+      assert (!(read[0] && read[1] && macro_of(read_line[0]) == macro_of(read_line[1])))
+        else $error("record macro %0d has both pass reads in one step", macro_of(read_line[0]));
+    end
+  end
+
+  // Check that a column loads exactly in the cycle after a read of its macro
+  always @(posedge clk) begin
+    if (checking && !reset) begin
+      assert ($past(reset) || read_done == $past({3{advance}} & request_enable & ~request_write))
+        else $error("record columns load %b after reads %b", read_done,
+                    $past({3{advance}} & request_enable & ~request_write));
+    end
+  end
+
 endmodule
