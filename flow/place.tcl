@@ -44,13 +44,16 @@ estimate_parasitics -placement
 # Repair slew, capacitance, fanout and setup at the slow corner
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
-global_connect
 
-# Legalize
+# Legalize, then repair what legalization cost and legalize again
 detailed_placement
 improve_placement
 optimize_mirroring
-set violations [check_placement -verbose]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -repair_tns 100
+detailed_placement
+check_placement -verbose
+global_connect
 estimate_parasitics -placement
 
 # Check the macros and the supplies
@@ -99,8 +102,13 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set group_slack {}
+foreach group {core_clk fabric_clk} {
+  set path [lindex [find_timing_paths -path_group $group -path_delay max -group_path_count 1] 0]
+  lappend group_slack ${group}_wns_ps [format %.1f [sta::time_sta_ui [$path slack]]]
+}
 set summary [open $report_dir/place.txt w]
-foreach {label value} [list \
+foreach {label value} [list {*}$group_slack \
   setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
   setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
   hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] \

@@ -56,6 +56,8 @@ set site_name asap7sc7p5t
 set core_utilization 0.53
 set utilization_tolerance 0.01
 set core_aspect_ratio 0.5
+# The block has no power ring. The margin keeps the core origin on the 2.16 um step that
+# rows, sites and M4 tracks share.
 set core_margin 2.16
 set macro_halo 1.08
 set tap_cell TAPCELL_ASAP7_75t_R
