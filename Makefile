@@ -21,7 +21,9 @@ CONSTRAINTS := constraints/func.sdc /opt/signoff/sdc.tcl
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scanswap slice place image check-floorplan check-floorplan-test \
-	cases bench early ci clean-flow FORCE
+	cases bench early ci clean-flow FORCE stitch cts route final gds checks check-tests \
+	check-slots check-area check-clock scan-shift scan-shift-test reset-check reset-check-test \
+	model-test function signoff
 
 all: place
 
@@ -101,6 +103,97 @@ place: $(BUILD)/3_place.odb $(BUILD)/3_place.png
 
 image: $(BUILD)/3_place.png
 
+# Scan chains stitched by location
+$(BUILD)/3_1_scan_stitch.stamp: $(BUILD)/3_place.odb FORCE
+	$(call stamp,$@,$< flow/scan_stitch.tcl $(SETTINGS),openroad -version)
+
+$(BUILD)/3_1_scan_stitch.odb: $(BUILD)/3_1_scan_stitch.stamp
+	$(call run,3_1_scan_stitch,$(OPENROAD) flow/scan_stitch.tcl)
+	@tail -1 $(BUILD)/reports/scan_stitch.txt
+
+$(BUILD)/scan_chains.tsv: $(BUILD)/3_1_scan_stitch.odb
+
+stitch: $(BUILD)/3_1_scan_stitch.odb
+
+# Clock tree, then timing repair with the tree built
+$(BUILD)/4_1_cts.stamp: $(BUILD)/3_1_scan_stitch.odb FORCE
+	$(call stamp,$@,$< flow/cts.tcl $(SETTINGS) $(CONSTRAINTS),openroad -version)
+
+$(BUILD)/4_1_cts.odb: $(BUILD)/4_1_cts.stamp
+	$(call run,4_1_cts,$(OPENROAD) flow/cts.tcl)
+
+$(BUILD)/4_cts.stamp: $(BUILD)/4_1_cts.odb FORCE
+	$(call stamp,$@,$< flow/cts_repair.tcl $(SETTINGS) $(CONSTRAINTS),openroad -version)
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp
+	$(call run,4_cts,$(OPENROAD) flow/cts_repair.tcl)
+	@grep -E "^Repair: (setup|hold)_" $(LOGS)/4_cts.log || true
+
+cts: $(BUILD)/4_cts.odb
+
+# Global and detailed routing
+$(BUILD)/5_route.stamp: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$@,$< flow/route.tcl $(SETTINGS) $(CONSTRAINTS),openroad -version)
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_route.stamp
+	$(call run,5_route,$(OPENROAD) flow/route.tcl)
+	@grep -E "^Route: " $(LOGS)/5_route.log || true
+
+route: $(BUILD)/5_2_route.odb
+
+# Fill, final database, netlist, DEF and parasitics
+$(BUILD)/6_final.stamp: $(BUILD)/5_2_route.odb FORCE
+	$(call stamp,$@,$< flow/finish.tcl $(SETTINGS) $(CONSTRAINTS),openroad -version)
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
+	$(call run,6_final,$(OPENROAD) flow/finish.tcl)
+
+final: $(BUILD)/6_final.odb
+
+# GDS from the final DEF with the platform's layer map
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.tcl flow/gds.py
+	$(call run,6_gds,$(OPENROAD) flow/gds.tcl)
+
+gds: $(BUILD)/6_final.gds
+
+# Own checks of targets that signoff does not measure
+CHECK := $(OPENROAD) -threads $(NUM_CORES)
+define check
+	@echo "Check $(1)"
+	@$(2) > $(LOGS)/check_$(1).log 2>&1; status=$$?; \
+		grep -E "^(\[[a-z]+\] )?CHECK " $(LOGS)/check_$(1).log | tail -3; \
+		tail -1 $(LOGS)/check_$(1).log | grep -q "PASS" && [ $$status -eq 0 ] || { echo "check $(1) failed, see $(LOGS)/check_$(1).log"; exit 1; }
+endef
+
+check-slots: $(BUILD)/6_final.odb $(BUILD)/slots.tsv
+	$(call check,slots,CHECK_DB=$< CHECK_SLOTS=$(BUILD)/slots.tsv $(CHECK) flow/checks/check_slots.tcl)
+
+check-area: $(BUILD)/2_1_floorplan.odb $(BUILD)/6_final.odb
+	$(call check,area_floorplan,CHECK_DB=$(BUILD)/2_1_floorplan.odb CHECK_NETLIST=$(BUILD)/1_synth.v $(CHECK) flow/checks/check_area.tcl)
+	$(call check,area_final,CHECK_DB=$(BUILD)/6_final.odb CHECK_NETLIST=$(BUILD)/1_synth.v $(CHECK) flow/checks/check_area.tcl)
+
+check-clock: $(BUILD)/6_final.odb
+	$(call check,clock_func,CHECK_DB=$< CHECK_SPEF=$(BUILD)/6_final.spef $(CHECK) flow/checks/check_clock.tcl)
+	$(call check,clock_shift,CHECK_DB=$< CHECK_SPEF=$(BUILD)/6_final.spef CHECK_MODE=shift CHECK_SDC=constraints/shift.sdc $(CHECK) flow/checks/check_clock.tcl)
+
+scan-shift: $(BUILD)/6_final.odb $(BUILD)/scan_chains.tsv
+	tclsh tests/scan_shift.tcl $^
+
+scan-shift-test: $(BUILD)/3_1_scan_stitch.odb $(BUILD)/scan_chains.tsv
+	tclsh tests/scan_shift.tcl -break $^
+
+reset-check: $(BUILD)/6_final.odb
+	tclsh tests/reset_four_state.tcl $<
+
+reset-check-test: $(BUILD)/1_synth.v
+	tclsh tests/reset_four_state.tcl -break $<
+
+checks: check-slots check-area check-clock scan-shift reset-check
+
+# Bad inputs that each own check must reject
+check-tests: $(BUILD)/2_3_slice.odb $(BUILD)/2_1_floorplan.odb check-floorplan-test scan-shift-test reset-check-test
+	tests/checks/bad_inputs.sh slots area
+
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/3_place.odb
 	@echo "Checking the floorplan and scan targets on $<"
@@ -122,15 +215,29 @@ check-floorplan-test: $(BUILD)/3_place.odb
 cases:
 	$(PYTHON) model/extractor_model.py cases --out tests/cases
 
+# Reference model
+model-test:
+	$(PYTHON) model/test_extractor_model.py
+	$(PYTHON) model/extractor_model.py check tests/cases
+
 # Sign-off: configuration, design and testbench
 bench:
 	$(SIGNOFF) run signoff/extractor.toml --only lock,design,bench --out build/signoff-bench -j $(NUM_CORES)
+
+# Sign-off: the testbench with coverage and mutants
+function:
+	$(SIGNOFF) run signoff/extractor.toml --only lock,design,bench,coverage,mutants --out build/signoff-function -j $(NUM_CORES)
 
 # Sign-off: constraints and taps on the placed database
 early: $(BUILD)/3_place.odb
 	$(SIGNOFF) run signoff/extractor.toml --early $< -j $(NUM_CORES)
 
-ci: bench place check-floorplan check-floorplan-test early
+ci: model-test function place check-floorplan early check-tests
+
+# Every stage to GDS, the whole sign-off run and the own checks
+signoff: $(BUILD)/6_final.gds
+	$(SIGNOFF) run signoff/extractor.toml --out build/signoff-full -j $(NUM_CORES)
+	$(MAKE) checks
 
 clean-flow:
 	rm -rf $(BUILD)
