@@ -81,11 +81,9 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[8]}]
 
 # Resets
 # Both reset pins are asynchronous and are resampled on both edges by a synchronizer in their
-# own domain, so every path from them is bounded by one core period and has no hold check.
-# The path from the raw fabric_rst_n pin to hreadyout, which the AHB slave needs to hold off
-# the first access after reset, misses this bound by about 0.3 ns, because OpenSTA subtracts
-# the 1.25 ns AHB output delay from it. The zero input delays keep check_setup from
-# reporting the pins and their first stages as unconstrained.
+# own domain, so every path from them ends at a first synchronizer stage, is bounded by one
+# core period and has no hold check. The zero input delays keep check_setup from reporting the
+# pins and their first stages as unconstrained.
 set_input_delay {*}$core 0 [get_ports core_rst_n]
 set_input_delay {*}$fabric 0 [get_ports fabric_rst_n]
 set_max_delay -ignore_clock_latency 960 -from [get_ports {core_rst_n fabric_rst_n}]

@@ -42,6 +42,7 @@ module ahb_slave (
   state_t      state;
 
   logic        access_valid;
+  logic        access_fresh;
   logic        access_write;
   logic [11:2] access_address;
   logic        access_aligned;
@@ -74,11 +75,13 @@ module ahb_slave (
 
   // Capture the address phase.
   // These flops have no reset, so an address phase taken at the first edge after fabric_rst_n
-  // rises survives the synchronized reset that is still asserted. While fabric_rst_n is low,
-  // hreadyout is high and masters drive IDLE, which clears access_valid.
+  // rises survives the synchronized reset that is still asserted. access_fresh marks an address
+  // phase taken while the ports were blocked, which only a master already out of reset can
+  // issue; an older one, left over from a wait state that the reset cut short, is dropped.
   always_ff @(posedge fabric_clk) begin
     if (hready) begin
       access_valid   <= hsel && htrans[1];
+      access_fresh   <= port_block;
       access_write   <= hwrite;
       access_address <= haddr[11:2];
       access_aligned <= hsize == 3'b010 && haddr[1:0] == 2'b00;
@@ -188,10 +191,11 @@ module ahb_slave (
   end
 
   // Drive the bus.
-  // The raw fabric_rst_n forces hreadyout high and hresp OKAY without waiting for a clock edge,
-  // as AHB-Lite requires during reset. This input-to-output path is bounded by set_max_delay.
-  assign hreadyout = !fabric_rst_n || (!port_block && ready);
-  assign hresp     = fabric_rst_n && !port_block && error;
+  // While the ports are blocked, hreadyout is high and hresp OKAY, except that an address phase
+  // taken in that time is held in its data phase until the reset has released. Both outputs
+  // come from flops only, so no path runs from the raw reset pin to the bus.
+  assign hreadyout = port_block ? !(access_valid && access_fresh) : ready;
+  assign hresp     = !port_block && error;
 
   always_comb begin
     if (state == BRIDGE_DONE) begin

@@ -17,6 +17,19 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# clock and reset pins in functional mode: driven and loaded like the streams
+[[timing.port]]
+name = "core_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "fabric_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 # kit memories
 [[macro]]
 name = "fakeram_256x128"

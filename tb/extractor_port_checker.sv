@@ -14,6 +14,9 @@ module extractor_port_checker (
   input  logic [31:0] intensity_tdata,
   input  logic        intensity_tuser,
   input  logic        intensity_tlast,
+  input  logic        hsel,
+  input  logic [1:0]  htrans,
+  input  logic        hready,
   input  logic        hreadyout,
   input  logic        hresp,
   output int          violations
@@ -23,8 +26,11 @@ module extractor_port_checker (
   // reset level. port_block asserts at the third edge after the fall, so a
   // beat may still be taken at that edge but at none after it. After the
   // rise the ports open at the fourth edge and tready is high one edge later.
+  // The fabric outputs show the blocked ports at the same edges, from the
+  // fourth after the fall to the fourth after the rise.
   localparam int CORE_BLOCK_EDGES = 4;
   localparam int CORE_OPEN_EDGES = 6;
+  localparam int FABRIC_BLOCK_EDGES = 4;
   localparam int FABRIC_OPEN_EDGES = 4;
   localparam int CORE_MIN_LOW_EDGES = 15;
   localparam int FABRIC_MIN_LOW_EDGES = 6;
@@ -42,6 +48,8 @@ module extractor_port_checker (
   logic [33:0] intensity_held = '0;
   bit  hresp_before = 1'b0;
   bit  hreadyout_before = 1'b1;
+  bit  fabric_blocked = 1'b0;
+  bit  access_held = 1'b0;
 
   initial violations = 0;
 
@@ -103,16 +111,33 @@ module extractor_port_checker (
       fabric_high_edges++;
     end
 
-    if (reset_rules_on && !fabric_rst_n) begin
-      assert (hreadyout && !hresp)
-        else report("HREADYOUT low or HRESP high while the fabric is in reset");
+    if (!fabric_rst_n)
+      fabric_blocked = reset_rules_on && fabric_low_edges >= FABRIC_BLOCK_EDGES;
+    else
+      fabric_blocked = reset_rules_on && fabric_high_edges <= FABRIC_OPEN_EDGES
+                       && fabric_last_low >= FABRIC_MIN_LOW_EDGES;
+
+    // While blocked, only an address phase taken in that time may wait
+    if (fabric_blocked) begin
+      assert (!hresp)
+        else report("HRESP high while the fabric ports are blocked");
+      if (access_held) begin
+        assert (!hreadyout)
+          else report($sformatf("HREADYOUT high at fabric edge %0d after the reset released, in the data phase of an access taken while blocked",
+                                fabric_high_edges));
+      end else begin
+        assert (hreadyout)
+          else report($sformatf("HREADYOUT low with no access held, at fabric edge %0d after the reset %s",
+                                fabric_rst_n ? fabric_high_edges : fabric_low_edges,
+                                fabric_rst_n ? "released" : "asserted"));
+      end
     end
 
-    if (reset_rules_on && fabric_high_edges >= 1 && fabric_high_edges <= FABRIC_OPEN_EDGES
-        && fabric_last_low >= FABRIC_MIN_LOW_EDGES) begin
-      assert (!hreadyout)
-        else report($sformatf("HREADYOUT high at fabric edge %0d after the reset released", fabric_high_edges));
-    end
+    // Follow the data phase of an access taken while blocked
+    if (hready)
+      access_held = fabric_blocked && hsel && htrans[1];
+    else if (!fabric_blocked)
+      access_held = 1'b0;
 
     // ERROR takes two cycles: HRESP high with HREADYOUT low, then both high
     if (stream_rules_on && fabric_rst_n && fabric_rst_n_before) begin

@@ -137,6 +137,9 @@ module extractor_tb;
     .intensity_tdata  (intensity_tdata),
     .intensity_tuser  (intensity_tuser),
     .intensity_tlast  (intensity_tlast),
+    .hsel             (hsel),
+    .htrans           (htrans),
+    .hready           (hready),
     .hreadyout        (hreadyout),
     .hresp            (hresp),
     .violations       (port_violations)
@@ -224,10 +227,19 @@ module extractor_tb;
 
   // Fabric reset events, for the AHB master
   int  fabric_reset_events = 0;
+  real fabric_fall_ns = 0.0;
+  real fabric_rise_ns = -1.0e9;
   real ahb_ready_time = -1.0;
   bit  ahb_busy = 1'b0;
 
-  always @(negedge fabric_rst_n) fabric_reset_events++;
+  // Drive IDLE at once, as a master in reset must
+  always @(negedge fabric_rst_n) begin
+    fabric_reset_events++;
+    fabric_fall_ns = $realtime;
+    ahb_idle();
+  end
+
+  always @(posedge fabric_rst_n) fabric_rise_ns = $realtime;
 
   // Clocks
   initial begin
@@ -473,6 +485,7 @@ module extractor_tb;
   logic [31:0] ahb_result_data = '0;
   int          ahb_result = OKAY;
   int          ahb_result_waits = 0;
+  int          ahb_result_held = 0;
   real         ahb_address_ns = 0.0;
 
   task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [2:0] size,
@@ -505,11 +518,28 @@ module extractor_tb;
   localparam int BRIDGE_WAIT_MIN = 2;
   localparam int BRIDGE_WAIT_MAX = 6;
   localparam int ACCESS_KINDS = 5;
-  int wait_min [ACCESS_KINDS] = '{default: 1000};
-  int wait_max [ACCESS_KINDS] = '{default: -1};
-  int wait_count [ACCESS_KINDS] = '{default: 0};
+  int wait_min [2 * ACCESS_KINDS] = '{default: 1000};
+  int wait_max [2 * ACCESS_KINDS] = '{default: -1};
+  int wait_count [2 * ACCESS_KINDS] = '{default: 0};
 
-  task automatic check_wait_states(input int waits);
+  // An address phase taken while the fabric ports are blocked is held in
+  // its data phase until port_block releases at the fourth edge after the
+  // rise of fabric_rst_n, and then completes as if taken at that edge. One
+  // taken at edge k adds 4 - k wait states, three in the first cycle.
+  localparam int FABRIC_OPEN_EDGE = 4;
+  localparam real FABRIC_MIN_LOW_NS = real'(RESET_FABRIC_CYCLES) * FABRIC_PERIOD_NS;
+
+  function automatic int held_wait_states(input real address_ns);
+    int address_edge;
+    if (fabric_rise_ns - fabric_fall_ns < FABRIC_MIN_LOW_NS || address_ns < fabric_rise_ns)
+      return 0;
+    address_edge = int'($ceil((address_ns - fabric_rise_ns) / FABRIC_PERIOD_NS));
+    if (address_edge >= FABRIC_OPEN_EDGE)
+      return 0;
+    return FABRIC_OPEN_EDGE - address_edge;
+  endfunction
+
+  task automatic check_wait_states(input int waits, input int held);
     bit selected;
     bit aligned;
     bit identifier;
@@ -527,6 +557,7 @@ module extractor_tb;
       kind = 0;
       low = 0;
       high = 0;
+      held = 0;
     end else if (aligned && identifier && !ahb_request_write) begin
       kind = 1;
       low = 0;
@@ -540,25 +571,37 @@ module extractor_tb;
       low = BRIDGE_WAIT_MIN + (hresp ? 1 : 0);
       high = BRIDGE_WAIT_MAX + (hresp ? 1 : 0);
     end
+    if (kind < 3 && hresp != (kind == 2))
+      fail($sformatf("%s of 0x%03h with HSIZE %0d HTRANS %0d answered %s", direction, ahb_request_address,
+                     ahb_request_size, ahb_request_transfer, response_name(hresp ? ERROR : OKAY)));
+
+    // Count a held access apart from the others
+    low += held;
+    high += held;
+    if (held > 0)
+      kind += ACCESS_KINDS;
     wait_count[kind]++;
     if (waits < wait_min[kind])
       wait_min[kind] = waits;
     if (waits > wait_max[kind])
       wait_max[kind] = waits;
-    if (kind < 3 && hresp != (kind == 2))
-      fail($sformatf("%s of 0x%03h with HSIZE %0d HTRANS %0d answered %s", direction, ahb_request_address,
-                     ahb_request_size, ahb_request_transfer, response_name(hresp ? ERROR : OKAY)));
     if (waits < low || waits > high)
-      fail($sformatf("%s of 0x%03h took %0d wait states, expected %0d to %0d", direction, ahb_request_address,
-                     waits, low, high));
+      fail($sformatf("%s of 0x%03h took %0d wait states, expected %0d to %0d (%0d of them held by the fabric reset)",
+                     direction, ahb_request_address, waits, low, high, held));
   endtask
 
   task automatic report_wait_states();
     string names [ACCESS_KINDS] = '{"idle", "ID read", "local ERROR", "bridge OKAY", "bridge ERROR"};
-    for (int kind = 0; kind < ACCESS_KINDS; kind++)
-      if (wait_count[kind] > 0)
-        $display("INFO AHB %s: %0d transfers, %0d to %0d wait states", names[kind], wait_count[kind],
-                 wait_min[kind], wait_max[kind]);
+    string name;
+    for (int kind = 0; kind < 2 * ACCESS_KINDS; kind++) begin
+      if (wait_count[kind] == 0)
+        continue;
+      name = names[kind % ACCESS_KINDS];
+      if (kind >= ACCESS_KINDS)
+        name = {name, " held by the fabric reset"};
+      $display("INFO AHB %s: %0d transfers, %0d to %0d wait states", name, wait_count[kind],
+               wait_min[kind], wait_max[kind]);
+    end
   endtask
 
   initial begin : ahb_master
@@ -605,7 +648,8 @@ module extractor_tb;
 
         if (fabric_reset_events == events) begin
           ahb_result_waits = waits - 1;
-          check_wait_states(waits - 1);
+          ahb_result_held = held_wait_states(ahb_address_ns);
+          check_wait_states(waits - 1, ahb_result_held);
           ahb_result = hresp ? ERROR : OKAY;
           ahb_result_data = hrdata;
           #(FABRIC_DRIVE_NS);
@@ -1070,6 +1114,8 @@ module extractor_tb;
     write_register(weight_address(index), {22'h0, value}, response, 1'b1);
     if (response != OKAY)
       fail($sformatf("write in the first cycle after the fabric reset answered %s", response_name(response)));
+    else if (ahb_result_held != FABRIC_OPEN_EDGE - 1)
+      fail("write after the fabric reset was not taken in the first cycle");
     read_register(weight_address(index), data, response, 1'b1);
     if (response != OKAY || data[9:0] != value)
       fail($sformatf("read after the fabric reset: %h (%s), expected %h", data, response_name(response), value));
@@ -1361,6 +1407,8 @@ module extractor_tb;
     stream_rules_on = 1'b1;
     clear_core_counts();
     write_expect(weight_address(0), 32'h2C3, OKAY, "write in the first cycle after both resets", 1'b1);
+    if (ahb_result_held != FABRIC_OPEN_EDGE - 1)
+      fail("write after both resets was not taken in the first cycle");
     read_expect(weight_address(0), 32'h2C3, 32'hFFFF_FFFF, OKAY, "read right after both resets", 1'b1);
     read_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, OKAY, "ID after both resets");
 

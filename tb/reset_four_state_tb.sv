@@ -75,6 +75,7 @@ module reset_four_state_tb;
   int  errors = 0;
   bit  outputs_known = 1'b0;
   int  core_edges_in_reset = 0;
+  int  fabric_edges_in_reset = 0;
   string phase = "start";
 
   task automatic report(string message);
@@ -110,17 +111,15 @@ module reset_four_state_tb;
     if (outputs_known) check_outputs();
   end
 
+  // Check the AHB outputs once the reset has reached port_block
   always @(posedge fabric_clk) begin
-    if (outputs_known) check_outputs();
-  end
-
-  // Check the AHB outputs whenever fabric_rst_n is low
-  always @(negedge fabric_rst_n or posedge fabric_clk) begin
-    #0.01;
-    if (!fabric_rst_n) begin
-      if (hreadyout !== 1'b1) report($sformatf("hreadyout is %b while fabric_rst_n is low", hreadyout));
-      if (hresp !== 1'b0) report($sformatf("hresp is %b while fabric_rst_n is low", hresp));
+    if (!fabric_rst_n) fabric_edges_in_reset++;
+    else fabric_edges_in_reset = 0;
+    if (fabric_edges_in_reset > PORT_BLOCK_EDGES) begin
+      if (hreadyout !== 1'b1) report($sformatf("hreadyout is %b in fabric reset", hreadyout));
+      if (hresp !== 1'b0) report($sformatf("hresp is %b in fabric reset", hresp));
     end
+    if (outputs_known) check_outputs();
   end
 
   // Hold the chosen resets for the minimum length, then release them off the clock edges
