@@ -42,7 +42,7 @@ plan.
      - serious
      - Each read column loads on its own enable, one cycle after the read, and holds through
        stalls.
-     - bubbles run with the kit's SRAM behaviour
+     - bubbles run with the kit's SRAM behaviour; column load assertions in the buffer units
    * - DR-4
      - Clock gates followed advance, which is low in reset, so gated flops never saw their
        synchronous reset. From an all-ones start, stale flags left as beats and intensity_tuser
@@ -55,9 +55,13 @@ plan.
      - An AHB write in the first cycle after fabric_rst_n rose was dropped while the synchronizer
        was still in reset, yet answered OKAY.
      - serious
-     - The address phase is captured in flops without reset, and HREADYOUT is held low from the
-       release until the synchronized reset releases.
-     - both_resets and fabric_reset runs (first-cycle write and read-back)
+     - The address phase is captured in flops without reset. While port_block is asserted,
+       HREADYOUT is high and HRESP OKAY, except that an address phase taken in that time is held
+       in its data phase until port_block releases and is then completed. Both outputs come from
+       flip-flops, because a path from the raw pin could not meet the crossing bound of one core
+       period once the 1.25 ns AHB output delay is subtracted.
+     - both_resets and fabric_reset runs (first-cycle write, three held wait states and
+       read-back); port checker (HREADYOUT low in the held data phase)
    * - DR-6
      - The handshake outputs came from synchronously reset flops, so a beat was accepted at the
        first edge after core_rst_n fell and then lost.
@@ -88,7 +92,8 @@ plan.
        even line and could meet in one cycle.
      - minor
      - The writer, the pass-1 read and the pass-2 read each own a phase of the four-cycle frame.
-     - schedule script over every line state; bubbles run
+     - schedule script over every line state; one-access-a-cycle assertions in the buffer units,
+       in every run
    * - DR-11
      - pixels_per_cycle over (last − first) cycles reads 4.0 with one stall cycle.
      - minor
@@ -128,7 +133,8 @@ plan.
      - minor
      - Statement corrected; DELTA is below 256 wells, and nothing more may be scheduled on the
        pixel macros.
-     - schedule script on every macro, pixel macros included
+     - schedule script on every macro, pixel macros included; access and read-line assertions in
+       the buffer units, in every run
    * - DR-18
      - The active R changes while both passes still work on the previous frame, so a stale line
        slot is taken as a neighbour or a marker is set on the wrong line.
@@ -154,6 +160,6 @@ plan.
        neighbours' setup window.
      - serious
      - The reset is synchronized on both edges. A registered port_block gates the handshake
-       outputs before the logic reset asserts, and that latency is counted in the minimum
-       reset length.
-     - core_reset, fabric_reset and both_resets runs; handshake assertions
+       outputs, hreadyout and hresp included, before the logic reset asserts, and that latency
+       is counted in the minimum reset length. No output depends on a raw reset pin.
+     - core_reset, fabric_reset and both_resets runs; port checker

@@ -200,12 +200,14 @@ changes nothing when:
 - it writes FRAME_HEIGHT or a weight while COMMIT is set
 - the core side performs it while the core's port_block is asserted (see After a core reset)
 
-A read of ID completes without wait states, and so do the ERROR responses to a bad size, a bad
-alignment or a write to ID. Every other access waits for the register bridge, which crosses into
-core_clk and back, and completes only after the core has applied the write or taken the read
-data, in the core cycle that performs it. Such an access takes about six fabric_clk cycles at the
-function-mode clocks, and one that follows another closely also waits for the previous handshake
-to return to zero. A master must accept any number of wait states.
+A read of ID completes without wait states, and the ERROR response to a bad size, a bad alignment
+or a write to ID has only its own first cycle as a wait state. Every other access waits for the
+register bridge, which crosses into core_clk and back, and completes only after the core has
+applied the write or taken the read data, in the core cycle that performs it. At the
+function-mode clocks such an access completes after 2 to 6 wait states, or 3 to 7 when it ends in
+ERROR, and this includes the wait of an access that closely follows another for the previous
+handshake to return to zero. A master must accept any number of wait states, and the bounds hold
+only outside a fabric reset.
 
 
 Frames at the ports
@@ -314,9 +316,10 @@ asserts before the domain's logic reset and releases after it. While port_block 
 domain's handshake outputs are low: pixel_tready, record_tready and intensity_tvalid for the core,
 and the AHB rules below for the fabric. No port accepts or offers a transfer while the logic behind
 it is in reset. Beats taken before port_block asserts belong to traffic that the reset aborts and
-are discarded. No stream handshake output changes between clock edges because of a reset. Edges
-below are rising edges of the domain's clock, counted from the first that samples the new level
-of the pin; a first synchronizer stage that resolves late adds one.
+are discarded. Every handshake output, hreadyout and hresp included, comes from flip-flops, so
+none changes between clock edges because of a reset. Edges below are rising edges of the domain's
+clock, counted from the first that samples the new level of the pin; a first synchronizer stage
+that resolves late adds one.
 
 .. list-table::
    :header-rows: 1
@@ -330,10 +333,13 @@ of the pin; a first synchronizer stage that resolves late adds one.
    * - core_rst_n rises
      - the logic reset releases at the third edge and port_block at the fourth; pixel_tready
        and record_tready then go high (ENABLE is clear), intensity_tvalid stays low
-   * - fabric_rst_n low
-     - hreadyout high and hresp OKAY at once, without a clock edge; transfers are ignored
+   * - fabric_rst_n falls
+     - port_block asserts at the third edge and the logic reset at the fourth; from the third
+       edge hreadyout is high and hresp OKAY, and an access in its data phase is dropped
    * - fabric_rst_n rises
-     - hreadyout low at once, until port_block releases at the fourth fabric_clk edge
+     - the logic reset releases at the third edge and port_block at the fourth; until then
+       hreadyout stays high and hresp OKAY, except for an access held as described in After a
+       fabric reset
 
 Minimum lengths
 ---------------
@@ -371,8 +377,19 @@ releases at most 4.8 ns after it rises. Therefore:
 After a fabric reset
 --------------------
 
-An access whose address phase falls in the first fabric_clk cycle after fabric_rst_n rises is
-captured, because the address phase is held in flops without reset. It is completed with wait
-states once the fabric logic reset releases, so a write takes effect and a read returns the
-register's value. The core runs on through a fabric reset, and the core side of the bridge returns
-to idle when the reset drops the request.
+An AHB master that shares fabric_rst_n drives IDLE while the pin is low. Until port_block asserts
+at the third edge, the slave works as in normal operation. An access whose data phase is cut by
+the block is aborted with the bus, and its address phase is dropped.
+
+An address phase taken while port_block is asserted can only come from a master that is already
+out of reset, for example in the first fabric_clk cycle after fabric_rst_n rises. It is captured,
+because the address phase is held in flops without reset, and its data phase is held with
+hreadyout low until port_block releases at the fourth edge after the rise. The access then
+completes as if its address phase had been taken at that edge, so a write takes effect, a read
+returns the register's value, and an access that must fail completes with ERROR. An access taken
+at edge k (1 to 3) after the rise therefore waits 4 − k cycles more than the same access in normal
+operation. In the first cycle this is three cycles, so a bridge access then completes after 5 to 9
+wait states (6 to 10 with ERROR), a read of ID after 3, and a local ERROR after 4.
+
+The core runs on through a fabric reset, and the core side of the bridge returns to idle when the
+reset drops the request.

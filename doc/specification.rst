@@ -189,8 +189,8 @@ Slot table
 
 The tables below come from the schedule script, ``model/schedule.py``, which reads the schedule
 constants from the RTL package, checks them against every line state, and prints the slots. They
-are copied from its output and not edited by hand. The testbench assertions check the schedule
-that they state.
+are copied from its output and not edited by hand. Assertions in the buffer units check the
+schedule that they state in every simulation (see Verification plan).
 
 .. begin generated slot table
 
@@ -285,9 +285,11 @@ Reset synchronizers
 Each raw reset (``core_rst_n``, ``fabric_rst_n``) is synchronized in its own domain on both its
 assertion and its release, so no asynchronous edge reaches a flip-flop or an output. The
 ``reset_synchronizer`` gives two registered outputs. ``port_block`` asserts first and gates every
-handshake output of the domain low. ``reset`` (active high) asserts one cycle later and resets the
-domain's logic synchronously. On release, port_block stays asserted until the cycle after reset
-releases, so the ports open only when the logic behind them is out of reset. Both are ordinary
+handshake output of the domain. It holds the stream handshakes low, and it holds hreadyout high
+and hresp OKAY, except in the data phase of an access taken while it is asserted. ``reset``
+(active high) asserts one cycle later and resets the domain's logic synchronously. On release,
+port_block stays asserted until the cycle after reset releases, so the ports open only when the
+logic behind them is out of reset. Both are ordinary
 flip-flops off the scan chains. No other flip-flop has an asynchronous reset, because no ASAP7 scan
 flop has one, and every clock gate is open while reset is asserted.
 
@@ -347,7 +349,10 @@ access that it performs while its port_block is asserted with ERROR.
 A fabric reset alone clears the AHB slave and the fabric half of the register bridge. It does not
 touch the core, so frames in flight run on and the counters keep counting. An AHB write that had
 completed before the reset is neither lost nor repeated, because the bridge's four-phase handshake
-holds its data until the core has acknowledged it.
+holds its data until the core has acknowledged it. An access whose address phase is taken while the
+fabric ports are blocked, such as one in the first cycle after fabric_rst_n rises, is held in its
+data phase until port_block releases and is then completed (extractor interface specification,
+section After a fabric reset).
 
 Resets of both domains may overlap in any order. Each must still meet its own minimum length.
 
@@ -414,9 +419,10 @@ Minimum input and output delays are 0. Ports are driven by ``BUFx2_ASAP7_75t_R``
 4 fF. In shift mode every port has 3 ns each way. Because the records leave only 460 ps of the
 period, their first register sits at the west pins, and every output leaves from a register near
 its pin. The scan ports carry nothing in function mode and get 30% of their clock's period, so
-that the shift paths are timed. Both reset pins are resynchronized, so their paths into registers
-are bounded by one core period with no hold check. The path from the raw fabric_rst_n pin to
-hreadyout, which the AHB slave needs during reset, is held to the AHB output budget.
+that the shift paths are timed. Both reset pins are resynchronized, so every path from them ends at
+a first synchronizer stage, is bounded by one core period and has no hold check. The AHB outputs
+come from flip-flops during a reset too. A path from the raw fabric_rst_n pin to hreadyout could
+not meet the one-period bound, because the 1.25 ns AHB output delay is subtracted from it.
 
 
 Floorplan
@@ -595,51 +601,62 @@ kit's X-on-idle behaviour.
 Testbench runs
 --------------
 
+The testbench has twelve runs, each named by its plusargs as design.json lists them, and the
+sign-off command runs all of them.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 52 34
+   :widths: 18 48 34
 
    * - run
      - stimulus
      - checks
-   * - workload
+   * - ``test=workload``
      - three back-to-back frames (R = 12), every stream valid and ready
      - output and counters against the model; pixels_per_cycle = 4.0 and input_stall_cycles = 0;
        activity for the power run
-   * - heights
+   * - ``test=heights``
      - frames of R = 3, 4, 9 and 10 back to back and then again, each with its own weights,
        staged and committed during the previous frame
      - output against the model, so each frame uses exactly its own R and weights
-   * - gaps
+   * - ``test=gaps``
      - five frames of R = 6 with gaps of 1, 600, 3,000 and 1,500 cycles; the 600 and 1,500 cycle
        gaps end during the previous frame's drain
      - output against the model; a frame waits at most 511 cycles for its row boundary
-   * - bubbles
-     - the heights, workload and markers cases, each with its own seed, with random bubbles on
-       both inputs and random drops of intensity_tready (25% each by default)
+   * - ``test=bubbles`` with ``seed=1``, with ``case=workload seed=2`` and with
+       ``case=markers seed=6``
+     - the heights, workload and markers cases with random bubbles on both inputs and random
+       drops of intensity_tready (25% each by default)
      - output against the model with the SRAMs driving X when idle
-   * - core_reset
+   * - ``test=core_reset seed=3``
      - core resets of the minimum length in the leading rows, in rows whose outputs are leaving
        and in the drain, each with a CTRL read during it and followed by the restart sequence
      - no beat taken or offered while port_block is asserted; the read gives ERROR; CTRL, STATUS
        and the counters read their reset values and the weights are kept; the restarted frame
        matches the model
-   * - fabric_reset
-     - a fabric reset in mid-frame during the workload case
-     - output and counters against the model; the full rate is kept
-   * - both_resets
-     - both resets from a random start state (every flop randomized) at the minimum length; both in mid-traffic, released in
-       either order; each reset alone and both swept across every cycle of a bridge write
+   * - ``test=fabric_reset seed=4``
+     - a fabric reset of the minimum length in mid-frame during the workload case, then a weight
+       write in the first fabric_clk cycle after the release
+     - output and counters against the model, and the full rate is kept; the write is taken at
+       the first edge, held for three more wait states and read back
+   * - ``test=both_resets seed=5`` with ``verilator+rand+reset+2``
+     - both resets from a random start state (every flop randomized) at the minimum length; both
+       in mid-traffic, released in either order; each reset alone and both swept across every
+       cycle of a bridge write
      - an ID read and a weight write in the first cycle after each release, checked by
        read-back; a write answered OKAY stays and none comes back; a frame then matches the model
-   * - markers
+   * - ``test=markers``
      - junk before tuser on both streams, misplaced tuser and tlast, phases of PHASES or more
      - output and PROTOCOL_ERRORS and RECORD_ERRORS against the model
-   * - registers
+   * - ``test=registers``
      - every register, access size and alignment, unmapped offsets, writes to read-only
-       registers, staging writes while COMMIT is set, R below 3, SNAPSHOT
-     - responses and read-back as the interface specification gives them
-   * - edges
+       registers, staging writes while COMMIT is set, R below 3; 24 SNAPSHOT writes while the
+       sink stalls; a frame of R = 65,535 ended by a core reset
+     - responses and read-back as the interface specification gives them; the last stall that
+       each snapshot holds falls in the window in which the core performs an access (interface
+       specification, section After a core reset), widened by one core cycle for the event to
+       reach the counter
+   * - ``test=edges``
      - saturation at 0, full and empty masks, neighbours off the strip and the frame, maximum
        pixels and weights, R = 5
      - output against the model
@@ -649,6 +666,11 @@ divided by the cycles from the first to the last accepted beat, both counted, an
 ``FIGURE input_stall_cycles``, the cycles of that window with pixel_tvalid high and pixel_tready
 low.
 
+In every run the testbench also bounds the wait states of each AHB access by its kind, with the
+bounds of the interface specification (sections Access rules and After a fabric reset), which
+add the held cycles to an access taken while the fabric ports are blocked. Each run prints the
+range of wait states that it saw for each kind.
+
 Assertions
 ----------
 
@@ -657,16 +679,22 @@ A port checker runs beside the testbench in every run and asserts that:
 - pixel_tready, record_tready and intensity_tvalid are low from the third core_clk edge of a core
   reset, and both treadys are high again by the sixth edge after a full-length reset
 - an intensity beat, once offered, stays valid and unchanged until it is taken
-- hreadyout is high and hresp low while fabric_rst_n is low, and hreadyout is low for four
-  fabric_clk edges after the release
+- hresp is OKAY at every fabric_clk edge from the fourth after fabric_rst_n falls to the fourth
+  after it rises, which are the edges that see port_block asserted after a full-length reset
+- at those edges hreadyout is high, except in the data phase of an address phase taken at one of
+  them, where it stays low until port_block releases
 - every ERROR response takes exactly two cycles
 
-The buffer schedule is checked by the schedule script for every line state of the rotation. The
-per-cycle assertions on the macros themselves (no record or estimate word read before it is
-written or after it is overwritten, no macro with two accesses in one cycle, each read column
-loading only in the cycle after its read) are required by this specification and are not yet
-part of the testbench. Until they are, the bubbles and heights runs cover the schedule only
-through the output comparison.
+The buffer units carry assertions on their macros that are checked in every run:
+
+- no macro gets two accesses in one cycle (the record writer and both pass reads, the y write,
+  the pass-1 write and the ten estimate read streams, the pixel read and write)
+- every read finds the line that it needs in its word, written for that line and not yet
+  overwritten by a later one
+- each read column loads exactly in the cycle after a read of its macro, and never on a stall
+
+They start at the first reset, because the state before it is random. The schedule script
+checks the same schedule for every line state of the rotation.
 
 Own scripts
 -----------
