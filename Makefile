@@ -23,7 +23,7 @@ CONSTRAINTS := constraints/func.sdc /opt/signoff/sdc.tcl
 .PHONY: all synth floorplan scanswap slice place image check-floorplan check-floorplan-test \
 	cases bench early ci clean-flow FORCE stitch cts route final gds checks check-tests \
 	check-slots check-area check-clock scan-shift scan-shift-test reset-check reset-check-test \
-	model-test function signoff
+	model-test function signoff picture
 
 all: place
 
@@ -102,6 +102,10 @@ $(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/image.tcl
 place: $(BUILD)/3_place.odb $(BUILD)/3_place.png
 
 image: $(BUILD)/3_place.png
+
+# The committed picture of the placed design, reduced for the README
+picture: $(BUILD)/3_place.png
+	convert $< -resize 800x -colors 64 PNG8:runs/place.png
 
 # Scan chains stitched by location
 $(BUILD)/3_1_scan_stitch.stamp: $(BUILD)/3_place.odb FORCE
