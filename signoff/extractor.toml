@@ -50,3 +50,47 @@ scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous pins, synchronized on both edges in their own domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.bridge_request", "u_register_bridge.bridge_acknowledge"]
+reason = "four-phase request and acknowledge of the register bridge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.bridge_write", "u_ahb_slave.bridge_address", "u_ahb_slave.bridge_write_data"]
+to = ["u_register_bridge.local_write", "u_register_bridge.local_address", "u_register_bridge.local_write_data"]
+reason = "held by the fabric side while the request is high, and loaded on the core side only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bridge.bridge_error", "u_register_bridge.bridge_read_data"]
+to = ["u_ahb_slave.response_error", "u_ahb_slave.response_data"]
+reason = "held by the core side while the acknowledge is high, and loaded on the fabric side only after the synchronized acknowledge"
+
+# inputs that no logic reads
+[[allow]]
+what = "unread_input"
+names = ["hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no register holds more than 16 bits, so the upper write data is not stored"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave has no burst state, so SEQ is taken as NONSEQ and only htrans[1] tells an active transfer"
+
+[[allow]]
+what = "unread_input"
+names = ["record_tdata[54]", "record_tdata[55]", "record_tdata[60]", "record_tdata[61]", "record_tdata[62]", "record_tdata[63]"]
+reason = "reserved bits of the record format"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "both reset synchronizers are plain flops that the reset pins control in test, and the clock gates take scan_en, so no logic needs a test mode"
+
+# activity for power: the workload run's window of accepted pixels
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
