@@ -135,13 +135,22 @@ $(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp
 
 cts: $(BUILD)/4_cts.odb
 
-# Global and detailed routing
-$(BUILD)/5_route.stamp: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,$@,$< flow/route.tcl $(SETTINGS) $(CONSTRAINTS),openroad -version)
+# Global routing and repair on its parasitics
+$(BUILD)/5_1_grt.stamp: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$@,$< flow/grt.tcl $(SETTINGS) $(CONSTRAINTS),openroad -version)
 
-$(BUILD)/5_2_route.odb: $(BUILD)/5_route.stamp
-	$(call run,5_route,$(OPENROAD) flow/route.tcl)
-	@grep -E "^Route: " $(LOGS)/5_route.log || true
+$(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.stamp
+	$(call run,5_1_grt,$(OPENROAD) flow/grt.tcl)
+	@grep -E "^Route: " $(LOGS)/5_1_grt.log || true
+
+# Detailed routing, on more threads than the other stages
+ROUTE_CORES ?= 12
+$(BUILD)/5_2_route.stamp: $(BUILD)/5_1_grt.odb FORCE
+	$(call stamp,$@,$< flow/route.tcl $(SETTINGS),openroad -version; echo $(ROUTE_CORES))
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.stamp
+	$(call run,5_2_route,env NUM_CORES=$(ROUTE_CORES) $(OPENROAD) flow/route.tcl)
+	@grep -E "^Route: " $(LOGS)/5_2_route.log || true
 
 route: $(BUILD)/5_2_route.odb
 
