@@ -1,0 +1,90 @@
+Runs
+====
+
+Every run that decided something, in order. Slack is at the slow corner (SS, 0.63 V, 100 C)
+with 5% OCV and 30 ps setup uncertainty; hold is at the fast corner (FF) from the clock tree on.
+Placement figures use ideal clocks. Area is the standard-cell area, macros excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um²)
+     - record
+   * - trial synthesis, 16/12/9 phases
+     - fd92379
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7,856 (16 phases)
+     - `phases <phases.rst>`_
+   * - first placement, 16 phases
+     - RTL of fcdfb96, flow scripts not yet committed
+     - placement
+     - -190.5
+     - -74,427
+     - 
+     - 
+     - 
+     - 
+     - `placement <placement.rst>`_
+   * - second placement, 9 phases
+     - RTL of 8a54df8, flow scripts not yet committed
+     - placement
+     - -34.8
+     - -994.7
+     - +4.4
+     - 
+     - 
+     - 
+     - `placement <placement.rst>`_
+   * - back end A
+     - clock-tree scripts not yet committed
+     - detailed route (stopped)
+     - -94.9
+     - 
+     - -3.8
+     - 0
+     - 6,623 (pass 1 at 70%)
+     - 
+     - `backend <backend.rst>`_
+   * - back end B
+     - clock-tree scripts not yet committed
+     - detailed route (stopped)
+     - -17.8
+     - -205.6
+     - +1.4
+     - 0
+     - 11,147 (pass 2 at 70%)
+     - 
+     - `backend <backend.rst>`_
+   * - third placement
+     - ce40a1a
+     - placement
+     - -53.9
+     - -1,023.7
+     - +4.7
+     - 
+     - 
+     - 9,531.8
+     - `placement <placement.rst>`_
+   * - the same, clock tree and repair
+     - ce40a1a
+     - clock tree
+     - -71.6
+     - -1,069.4
+     - -23.8
+     - 
+     - 
+     - 
+     - `backend <backend.rst>`_
