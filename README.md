@@ -1,0 +1,60 @@
+# Cluster intensity extractor
+
+LESCAR-CIE is the cluster intensity extractor with neighbour deconvolution: one block of a
+sequencer's image-analysis ASIC, built flat in ASAP7 at 960 ps (1.042 GHz). It takes a
+2,048-pixel strip of one color channel, four 12-bit pixels and one well record every cycle,
+samples each nanowell from a 3x3 window with phase-dependent weights, removes the crosstalk of
+its six neighbours with two Jacobi passes, and gives one 32-bit intensity per well. It holds
+about 69,000 synthesized cells and eight SRAM macros (two pixel line buffers, three record and
+three estimate buffers). The design goes from SystemVerilog through our own Yosys and OpenROAD
+Tcl flow to GDS.
+
+![Placed extractor: the macro band in the north, the sliced register columns in green](runs/place.png)
+
+The specification is [doc/specification.rst](doc/specification.rst), the ports, streams and
+registers are in [doc/interface.rst](doc/interface.rst), and the review findings in
+[doc/design_review.rst](doc/design_review.rst). Runs are recorded in [runs/](runs/runs.rst).
+
+## Status
+
+The design is **not signed off**: only a `signoff run` that ends in SIGNOFF PASS is, and none
+has yet. The RTL passes its testbench with coverage and mutants, and the flow runs from
+synthesis through placement in CI. Placement misses the clock by 53.9 ps with ideal clocks, and
+the clock tree misses its insertion and skew limits at the slow corner. Every open item stands
+in `signoff/pending` with its figure. The figures below come from commit ce40a1a (RTL, SDC and
+flow through placement; the back-end scripts are those of the run named).
+
+## Targets and measured results
+
+| target (specification) | measured | run |
+|---|---|---|
+| four pixels accepted every cycle, no input stall | 4.0 pixels a cycle, 0 stall cycles over three back-to-back frames | bench, workload run |
+| core_clk 960 ps, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | −53.9 ps at placement (ideal clocks); −71.6 ps after the clock tree and repair | [placement](runs/placement.rst), [back end](runs/backend.rst) |
+| hold at FF, 8 ps uncertainty | −23.8 ps after the clock tree (one scan shift path), −3.6 ps after repair on the global route | [back end](runs/backend.rst) |
+| insertion delay ≤ 350 ps, skew ≤ 80 ps | 367 ps and 87 ps at SS, 268 ps and 63 ps at FF, on global-route parasitics | [back end](runs/backend.rst), run B |
+| 2:1 outline at 53% starting utilization | core 299.376 × 149.040 µm (2.009), die 303.696 × 153.360 µm, 53.00% | floorplan of ce40a1a |
+| SLVT ≤ 25% of cells | 16.2% at placement | placement of ce40a1a |
+| signals through M7, M8 and M9 for power | signals M2 to M7, grid on M1, M2, M5 to M9 | floorplan check |
+| sliced registers ≤ 2 µm from their slots | 1,536 registers, 0.000 µm after placement (fixed) | slot check |
+| static IR drop ≤ 3% | not measured yet | |
+| cells (planned 50,000, ceiling 100,000) | 68,982 synthesized at PHASES = 9, 78,060 instances placed with taps | [phases](runs/phases.rst) |
+| coverage ≥ 90% of lines and branches | 99.66% and 99.54% | sign-off function group |
+| mutants ≥ 26 of 30 and 14 of 20 | 26 of 30 and 20 of 20 | sign-off function group |
+
+## Building and testing
+
+The tools are the machine's: `signoff` (the project's sign-off, which must be installed and is
+never wrapped or copied here), Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog 13,
+KLayout's Python module (`$PYTHON_EXE`), Python 3.11, ImageMagick for `make picture`, and the
+ASAP7 platform under `$FLOW_HOME`. `build/` is the build folder.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command of CI: model tests, sign-off of the design, testbench, coverage and mutants, the flow through placement, the floorplan check, `signoff --early` on the placed database, and the bad-input tests of the own checks |
+| `make place` | synthesis, floorplan, scan-flop swap, slices and placement |
+| `make gds` | every stage to the routed, filled GDS |
+| `make signoff` | the whole flow, the full `signoff run` and the own checks (hours) |
+| `make cases` | regenerates tests/cases from the reference model |
+
+`NUM_CORES` (default 4) sets the thread count of every stage. A stage reruns when the content
+of its inputs changes.
