@@ -248,9 +248,12 @@ early: $(BUILD)/3_place.odb
 ci: model-test function place check-floorplan early check-tests
 
 # Every stage to GDS, the whole sign-off run and the own checks
+# Both halves run even when the first fails, and either failure fails the target.
 signoff: $(BUILD)/6_final.gds
-	$(SIGNOFF) run signoff/extractor.toml --out build/signoff-full -j $(NUM_CORES)
-	$(MAKE) checks
+	@status=0; \
+	$(SIGNOFF) run signoff/extractor.toml --out build/signoff-full -j $(NUM_CORES) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)

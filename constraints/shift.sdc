@@ -36,18 +36,18 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set fabric [at_mean_arrival fabric_clk]
 
-# Fabric side: AHB-Lite, its reset and scan chain 8
-set fabric_inputs [concat [get_ports h* -filter "direction == input"] [get_ports {fabric_rst_n scan_in[8]}]]
+# Fabric side: AHB-Lite and scan chain 8
+set fabric_inputs [concat [get_ports h* -filter "direction == input"] [get_ports {scan_in[8]}]]
 set fabric_outputs [concat [get_ports h* -filter "direction == output"] [get_ports {scan_out[8]}]]
 set_input_delay {*}$fabric -max 3000 $fabric_inputs
 set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max 3000 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 
-# Core side: streams, its reset, scan control and chains 0 to 7
+# Core side: streams, scan control and chains 0 to 7
 set core_inputs [concat \
   [get_ports {pixel_* record_*} -filter "direction == input"] \
-  [get_ports {intensity_tready core_rst_n scan_en test_mode}] \
+  [get_ports {intensity_tready scan_en test_mode}] \
   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]]
 set core_outputs [concat \
   [get_ports {pixel_tready record_tready}] \
@@ -57,6 +57,14 @@ set_input_delay {*}$core -max 3000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 3000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
+
+# Resets
+# The reset pins stay asynchronous in this mode and end at first synchronizer stages, so they
+# are bounded as in the functional mode and have no hold check.
+set_input_delay {*}$core 0 [get_ports core_rst_n]
+set_input_delay {*}$fabric 0 [get_ports fabric_rst_n]
+set_max_delay -ignore_clock_latency 960 -from [get_ports {core_rst_n fabric_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
 # Clock-domain crossings
 # The register bridge holds its data through a four-phase handshake, and every control signal

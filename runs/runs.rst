@@ -88,3 +88,13 @@ Placement figures use ideal clocks. Area is the standard-cell area, macros exclu
      - 
      - 
      - `backend <backend.rst>`_
+   * - first whole sign-off run
+     - ce40a1a (RTL, placement), 1371347 (back end)
+     - GDS, sign-off
+     - -143.0
+     - -1,676
+     - -1.3
+     - 0
+     - 0
+     - 9,906
+     - `signoff <signoff.rst>`_

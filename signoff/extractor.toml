@@ -30,6 +30,15 @@ modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+# scan ports in functional mode: 30% of the core period, as the constraints give them
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.288]
+output_ns = [0.0, 0.288]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 # kit memories
 [[macro]]
 name = "fakeram_256x128"

@@ -17,26 +17,31 @@ registers are in [doc/interface.rst](doc/interface.rst), and the review findings
 
 ## Status
 
-The design is **not signed off**: only a `signoff run` that ends in SIGNOFF PASS is, and none
-has yet. The RTL passes its testbench with coverage and mutants, and the flow runs from
-synthesis through placement in CI. Placement misses the clock by 53.9 ps with ideal clocks, and
-the clock tree misses its insertion and skew limits at the slow corner. Every open item stands
-in `signoff/pending` with its figure. The figures below come from commit ce40a1a (RTL, SDC and
-flow through placement; the back-end scripts are those of the run named).
+The design is **not signed off**: only a `signoff run` that ends in SIGNOFF PASS is. The first
+whole run, on the routed GDS of commit ce40a1a (RTL and placement) and 1371347 (back end), ended
+in SIGNOFF FAIL with 23 checks passed, among them equivalence, RTL match, crossings, routing,
+DRC, LVS, power and IR drop. Open are setup at the slow corner (−143 ps on the pass-1 pair sum),
+one hold endpoint at −1.3 ps, 93 slew violations, one clock pin's slew at the typical corner,
+and gate-level simulation, which fails because the AHB slave's reset-free address flops can
+start in a state that holds HREADYOUT low through the fabric reset. Each stands in
+`signoff/pending` with its figure; [runs/signoff.rst](runs/signoff.rst) gives the run. The
+project's own checks of the clock tree, slots, outline, SLVT share, scan shift and four-state
+reset all pass on that database. The RTL is not frozen: the timing misses call for an RTL
+change in the passes and the sampler, and the AHB slave needs the power-up fix.
 
 ## Targets and measured results
 
 | target (specification) | measured | run |
 |---|---|---|
 | four pixels accepted every cycle, no input stall | 4.0 pixels a cycle, 0 stall cycles over three back-to-back frames | bench, workload run |
-| core_clk 960 ps, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | −53.9 ps at placement (ideal clocks); −71.6 ps after the clock tree and repair | [placement](runs/placement.rst), [back end](runs/backend.rst) |
-| hold at FF, 8 ps uncertainty | −23.8 ps after the clock tree (one scan shift path), −3.6 ps after repair on the global route | [back end](runs/backend.rst) |
-| insertion delay ≤ 350 ps, skew ≤ 80 ps | 367 ps and 87 ps at SS, 268 ps and 63 ps at FF, on global-route parasitics | [back end](runs/backend.rst), run B |
+| core_clk 960 ps, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | −143.0 ps on the routed layout (78 endpoints); −53.9 ps at placement with ideal clocks | [sign-off](runs/signoff.rst), [placement](runs/placement.rst) |
+| hold at FF, 8 ps uncertainty | −1.3 ps, one endpoint, in both modes | [sign-off](runs/signoff.rst) |
+| insertion delay ≤ 350 ps, skew ≤ 80 ps | 343.9 ps and 73.9 ps at SS, 247.7 ps and 62.4 ps at FF, extracted | [sign-off](runs/signoff.rst) |
 | 2:1 outline at 53% starting utilization | core 299.376 × 149.040 µm (2.009), die 303.696 × 153.360 µm, 53.00% | floorplan of ce40a1a |
-| SLVT ≤ 25% of cells | 16.2% at placement | placement of ce40a1a |
-| signals through M7, M8 and M9 for power | signals M2 to M7, grid on M1, M2, M5 to M9 | floorplan check |
-| sliced registers ≤ 2 µm from their slots | 1,536 registers, 0.000 µm after placement (fixed) | slot check |
-| static IR drop ≤ 3% | not measured yet | |
+| SLVT ≤ 25% of cells | 19.0% of 76,648 cells | [sign-off](runs/signoff.rst) |
+| signals through M7, M8 and M9 for power | signals M2 to M7 (sign-off routing passes), grid on M1, M2, M5 to M9 | [sign-off](runs/signoff.rst) |
+| sliced registers ≤ 2 µm from their slots | 1,536 registers, 0.000 µm after routing | [sign-off](runs/signoff.rst) |
+| static IR drop ≤ 3% | VDD 1.75%, VSS 2.61% (estimate: typical-only SRAM models) | [sign-off](runs/signoff.rst) |
 | cells (planned 50,000, ceiling 100,000) | 68,982 synthesized at PHASES = 9, 78,060 instances placed with taps | [phases](runs/phases.rst) |
 | coverage ≥ 90% of lines and branches | 99.66% and 99.54% | sign-off function group |
 | mutants ≥ 26 of 30 and 14 of 20 | 26 of 30 and 20 of 20 | sign-off function group |
@@ -54,7 +59,9 @@ ASAP7 platform under `$FLOW_HOME`. `build/` is the build folder.
 | `make place` | synthesis, floorplan, scan-flop swap, slices and placement |
 | `make gds` | every stage to the routed, filled GDS |
 | `make signoff` | the whole flow, the full `signoff run` and the own checks (hours) |
+| `make checks` | the own checks on the final database: clock insertion and skew, slots, outline and SLVT share, scan shift, four-state reset |
 | `make cases` | regenerates tests/cases from the reference model |
 
-`NUM_CORES` (default 4) sets the thread count of every stage. A stage reruns when the content
+`NUM_CORES` (default 4) sets the thread count of every stage, and `ROUTE_CORES` (default 12)
+that of detailed routing. A stage reruns when the content
 of its inputs changes.
