@@ -71,6 +71,13 @@ period), driver and load. Neither changes the layout, so the timing group was ru
 same GDS with ``--record``: sdc, constrained and exceptions pass, the reset hold misses are
 gone, and the other misses stand as above. They are listed in ``signoff/pending``.
 
+A second whole run on the same GDS, with these constraints, the configuration of commit
+f67c352 and the pending list, gave the same figures. Every failing item in it is a pending row
+except record's ``listed`` item (11 figures of the function and layout groups missing from
+``runs/signoff.csv``, since the recording run took the timing group alone), which was then
+added to the pending list as well. No run has been made since, so SIGNOFF OPEN is expected
+but not seen.
+
 Figures
 -------
 
