@@ -7,7 +7,8 @@ through it: frame sequences and heights, stalls and resets, area and pin counts 
 floorplan, and the timing, clock and power budgets at the slow corner. Every fault below was shown
 with a failing case, and the fix stated in the table is part of the specification. DR-1 to DR-17
 come from the first review of the architecture, and DR-18 to DR-21 from a second review of the
-architecture with those fixes in place. Every serious finding names the testbench run or flow run
+architecture with those fixes in place. DR-22 came from the netlist simulations of the first
+whole sign-off run. Every serious finding names the testbench run or flow run
 that covers it, and the runs are described in the extractor specification, section Verification
 plan.
 
@@ -163,3 +164,13 @@ plan.
        outputs, hreadyout and hresp included, before the logic reset asserts, and that latency
        is counted in the minimum reset length. No output depends on a raw reset pin.
      - core_reset, fabric_reset and both_resets runs; port checker
+   * - DR-22
+     - Seen in the netlist simulations from random and all-ones starts: the reset-free
+       address-phase flops of the AHB slave can power up as an access taken while blocked, and
+       with hready looped back hreadyout then stays low through the whole fabric reset.
+     - serious
+     - A held address phase that has waited one edge while the synchronized reset input is
+       still low is dropped. No master issues while fabric_rst_n is low, and a real first-cycle
+       access sees the synchronized input high by its second edge, so DR-5 still holds.
+     - both_resets run from a random start (+verilator+rand+reset+2); netlist simulations from
+       three random starts and all ones; port checker

@@ -391,5 +391,13 @@ at edge k (1 to 3) after the rise therefore waits 4 − k cycles more than the s
 operation. In the first cycle this is three cycles, so a bridge access then completes after 5 to 9
 wait states (6 to 10 with ERROR), a read of ID after 3, and a local ERROR after 4.
 
+Since every master is in reset while fabric_rst_n is low, no address phase can be taken while
+the pin is low. At power-up the reset-free address-phase flops may nevertheless hold what looks
+like an access taken while blocked, and with hready looped back from hreadyout that would hold
+the bus for good. The slave therefore drops a held address phase once it has waited at least one
+edge while the synchronized reset input is still low. A real one is never dropped, because the
+synchronized input is high by the second edge after the first address phase that can follow the
+rise. From any start state, hreadyout is high by the third fabric_clk edge of a reset.
+
 The core runs on through a fabric reset, and the core side of the bridge returns to idle when the
 reset drops the request.

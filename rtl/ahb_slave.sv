@@ -38,6 +38,8 @@ module ahb_slave (
 
   logic        port_block;
   logic        reset;
+  logic        reset_n_synced;
+  logic        access_waited;
   logic        acknowledge_synced;
   state_t      state;
 
@@ -62,8 +64,9 @@ module ahb_slave (
   reset_synchronizer u_reset_synchronizer (
     .clk        (fabric_clk),
     .reset_n    (fabric_rst_n),
-    .port_block (port_block),
-    .reset      (reset)
+    .port_block     (port_block),
+    .reset          (reset),
+    .reset_n_synced (reset_n_synced)
   );
 
   // Acknowledge from the core side
@@ -78,13 +81,23 @@ module ahb_slave (
   // rises survives the synchronized reset that is still asserted. access_fresh marks an address
   // phase taken while the ports were blocked, which only a master already out of reset can
   // issue; an older one, left over from a wait state that the reset cut short, is dropped.
+  //
+  // From power-up the flops may hold what looks like a fresh access, which with HREADY looped
+  // back from HREADYOUT would hold the bus forever. A real one is taken at the earliest in the
+  // first cycle after fabric_rst_n rises, and the synchronized reset input is high by the second
+  // edge after that. So an access that has waited at least one edge while the synchronized input
+  // is still low was never issued, since every master is in reset while fabric_rst_n is low, and
+  // it is dropped. The two-stage synchronizer is settled by the third edge of a reset.
   always_ff @(posedge fabric_clk) begin
+    access_waited <= !hready;
     if (hready) begin
       access_valid   <= hsel && htrans[1];
       access_fresh   <= port_block;
       access_write   <= hwrite;
       access_address <= haddr[11:2];
       access_aligned <= hsize == 3'b010 && haddr[1:0] == 2'b00;
+    end else if (access_waited && !reset_n_synced) begin
+      access_valid   <= 1'b0;
     end
   end
 

@@ -51,8 +51,9 @@ module extractor
   reset_synchronizer u_core_reset_synchronizer (
     .clk        (core_clk),
     .reset_n    (core_rst_n),
-    .port_block (core_port_block),
-    .reset      (core_reset)
+    .port_block     (core_port_block),
+    .reset          (core_reset),
+    .reset_n_synced ()
   );
 
   // Register access

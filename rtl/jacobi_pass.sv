@@ -271,9 +271,11 @@ module jacobi_pass
   assign neighbour[4] = pair[1][1];
   assign neighbour[5] = value_p2;
 
-  // Operands
-  logic [5:0][15:0] operand_x;
-  logic [5:0][7:0]  operand_c;
+  // Operands. Each neighbour's product x * c is taken here as two partial
+  // products, x * c[3:0] and x * c[7:4], so that the next step adds four
+  // terms for a pair rather than multiplying and adding in one step.
+  logic [5:0][19:0] operand_low;
+  logic [5:0][19:0] operand_high;
   logic [15:0]      operand_y;
   logic             operand_valid;
   logic             operand_first;
@@ -283,8 +285,8 @@ module jacobi_pass
 
   always_ff @(posedge stage_clk) begin
     for (int n = 0; n < 6; n++) begin
-      operand_x[n] <= counted[n] ? neighbour[n] : 16'd0;
-      operand_c[n] <= counted[n] ? record[8 * n +: 8] : 8'd0;
+      operand_low[n]  <= counted[n] ? 20'(neighbour[n]) * 20'(record[8 * n +: 4]) : 20'd0;
+      operand_high[n] <= counted[n] ? 20'(neighbour[n]) * 20'(record[8 * n + 4 +: 4]) : 20'd0;
     end
     operand_y     <= value_own;
     operand_first <= own.first && well == 9'd0;
@@ -293,7 +295,7 @@ module jacobi_pass
     operand_well  <= well;
   end
 
-  // Pair products
+  // Pair sums of the partial products
   logic [2:0][24:0] pair_sum;
   logic [2:0][24:0] pair_sum_next;
   logic [15:0]      sum_y;
@@ -308,8 +310,8 @@ module jacobi_pass
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      pair_sum_next[k] = 25'(operand_x[2 * k]) * 25'(operand_c[2 * k])
-                       + 25'(operand_x[2 * k + 1]) * 25'(operand_c[2 * k + 1]);
+      pair_sum_next[k] = 25'(operand_low[2 * k]) + 25'(operand_low[2 * k + 1])
+                       + {25'(operand_high[2 * k]) << 4} + {25'(operand_high[2 * k + 1]) << 4};
     end
   end
 

@@ -4,10 +4,9 @@ module reset_synchronizer (
   input  logic clk,
   input  logic reset_n,
   output logic port_block,
-  output logic reset
+  output logic reset,
+  output logic reset_n_synced
 );
-
-  logic reset_n_synced;
 
   // Synchronize both edges of the raw reset
   synchronizer u_synchronizer (

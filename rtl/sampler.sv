@@ -30,8 +30,8 @@ module sampler (
   logic [4:0]              operand_line;
   logic [8:0]              operand_well;
 
+  logic [8:0][21:0]        product_next;
   logic [8:0][21:0]        product;
-  logic [2:0][23:0]        row_sum;
   logic                    sum_valid;
   logic [4:0]              sum_line;
   logic [8:0]              sum_well;
@@ -63,17 +63,16 @@ module sampler (
     operand_well   <= window_well;
   end
 
-  // Products summed per window row
+  // Products. The nine are registered apart and summed in the next step,
+  // which a product and a row sum together in one step did not fit.
   always_comb begin
     for (int k = 0; k < 9; k++) begin
-      product[k] = 22'(operand_pixel[k]) * 22'(operand_weight[k]);
+      product_next[k] = 22'(operand_pixel[k]) * 22'(operand_weight[k]);
     end
   end
 
   always_ff @(posedge stage_clk) begin
-    for (int row = 0; row < 3; row++) begin
-      row_sum[row] <= 24'(product[3 * row]) + 24'(product[3 * row + 1]) + 24'(product[3 * row + 2]);
-    end
+    product  <= product_next;
     sum_line <= operand_line;
     sum_well <= operand_well;
   end
@@ -88,8 +87,13 @@ module sampler (
     end
   end
 
-  // Round half up into the y word
-  assign total = 26'(row_sum[0]) + 26'(row_sum[1]) + 26'(row_sum[2]) + 26'd512;
+  // Sum the nine products and round half up into the y word
+  always_comb begin
+    total = 26'd512;
+    for (int k = 0; k < 9; k++) begin
+      total = total + 26'(product[k]);
+    end
+  end
 
   always_ff @(posedge stage_clk) begin
     assembly[sum_well[2:0]] <= total[25:10];
