@@ -21,7 +21,7 @@ CONSTRAINTS := constraints/func.sdc /opt/signoff/sdc.tcl
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scanswap slice place image check-floorplan check-floorplan-test \
-	cases bench early ci clean-flow FORCE stitch cts route final gds checks check-tests \
+	cases bench early ci clean-flow FORCE stitch cts route eco final gds checks check-tests \
 	check-slots check-area check-clock scan-shift scan-shift-test reset-check reset-check-test \
 	model-test function signoff picture
 
@@ -154,8 +154,26 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.stamp
 
 route: $(BUILD)/5_2_route.odb
 
+# Parasitics of the detailed route, extracted in a session of their own
+$(BUILD)/5_2_extract.stamp: $(BUILD)/5_2_route.odb FORCE
+	$(call stamp,$@,$< flow/extract.tcl $(SETTINGS),openroad -version)
+
+$(BUILD)/5_2_route.spef: $(BUILD)/5_2_extract.stamp
+	$(call run,5_2_extract,env EXTRACT_DB=$(BUILD)/5_2_route.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
+
+# Repair on the routed database: slew, setup and hold on extracted parasitics, then the
+# touched nets routed again
+$(BUILD)/5_3_eco.stamp: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef FORCE
+	$(call stamp,$@,$(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef flow/eco.tcl $(SETTINGS) $(CONSTRAINTS),openroad -version; echo $(ROUTE_CORES))
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.stamp
+	$(call run,5_3_eco,env NUM_CORES=$(ROUTE_CORES) $(OPENROAD) flow/eco.tcl)
+	@grep -E "^ECO: " $(LOGS)/5_3_eco.log || true
+
+eco: $(BUILD)/5_3_eco.odb
+
 # Fill, final database, netlist, DEF and parasitics
-$(BUILD)/6_final.stamp: $(BUILD)/5_2_route.odb FORCE
+$(BUILD)/6_final.stamp: $(BUILD)/5_3_eco.odb FORCE
 	$(call stamp,$@,$< flow/finish.tcl $(SETTINGS) $(CONSTRAINTS),openroad -version)
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp

@@ -49,7 +49,8 @@ proc report_slack {stage} {
 report_slack "after the tree"
 
 # Repair slew, then setup at the slow corner
-repair_design
+set_max_fanout $repair_max_fanout [current_design]
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin 10 -repair_tns 100
 report_slack "after setup repair"
 

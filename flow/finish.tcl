@@ -6,7 +6,7 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 set_thread_count $::env(NUM_CORES)
 
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_3_eco.odb
 set block [ord::get_db_block]
 foreach library [concat $slow_liberty $rvt_liberty $macro_liberty] { read_liberty $library }
 

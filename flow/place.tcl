@@ -42,7 +42,8 @@ global_placement -timing_driven -routability_driven -density $place_density \
 estimate_parasitics -placement
 
 # Repair slew, capacitance, fanout and setup at the slow corner
-repair_design
+set_max_fanout $repair_max_fanout [current_design]
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin 10 -repair_tns 100
 
 # Legalize, then repair what legalization cost and legalize again

@@ -100,3 +100,12 @@ set clock_layers {M4 M7}
 
 # Placement
 set place_density 0.62
+
+# Repair limits beyond the Liberty ones
+# A placement buffer drove 117 register-load pins in a 12 x 20 um box; routed, the net chained
+# through its pins and read 414 ps of slew and 138 ps of wire delay at the fast corner against
+# the global router's estimate under 320 ps. repair_design splits nets above this fanout, and
+# keeps this share of every slew and capacitance limit free for the routed wires.
+set repair_max_fanout 24
+set repair_slew_margin 20
+set repair_cap_margin 10
