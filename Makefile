@@ -23,7 +23,7 @@ CONSTRAINTS := constraints/func.sdc /opt/signoff/sdc.tcl
 .PHONY: all synth floorplan scanswap slice place image check-floorplan check-floorplan-test \
 	cases bench early ci clean-flow FORCE stitch cts route eco final gds checks check-tests \
 	check-slots check-area check-clock scan-shift scan-shift-test reset-check reset-check-test \
-	model-test function signoff picture
+	model-test function signoff picture picture-routed
 
 all: place
 
@@ -103,9 +103,16 @@ place: $(BUILD)/3_place.odb $(BUILD)/3_place.png
 
 image: $(BUILD)/3_place.png
 
-# The committed picture of the placed design, reduced for the README
+# Routed picture
+$(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/image.tcl
+	$(call run,6_final_image,env IMAGE_STAGE=6_final $(OPENROAD_GUI) flow/image.tcl)
+
+# The committed pictures, reduced for the README
 picture: $(BUILD)/3_place.png
 	convert $< -resize 800x -colors 64 PNG8:runs/place.png
+
+picture-routed: $(BUILD)/6_final.png
+	convert $< -resize 1200x -colors 128 PNG8:runs/routed.png
 
 # Scan chains stitched by location
 $(BUILD)/3_1_scan_stitch.stamp: $(BUILD)/3_place.odb FORCE

@@ -445,11 +445,12 @@ item                                                                            
 ===================================================================================  ==========
 five 256x128 macros (16.72 x 84.0 um)                                                7,022 um²
 three 256x256 macros (33.25 x 84.0 um)                                               8,379 um²
-synthesized cell area (53,559 cells at PHASES = 9; an estimate until RTL freeze)     6,886 um²
-core area at 53%                                                                     42,051 um²
-core height, 67 steps of 2.16 um                                                     144.72 um
-core width                                                                           290.74 um
+synthesized cell area (82,447 cells at PHASES = 9, frozen RTL)                       9,560 um²
+core area at 53%                                                                     47,105 um²
+core height, 71 steps of 2.16 um                                                     153.36 um
+core width                                                                           307.15 um
 core margin on each side                                                             2.16 um
+die                                                                                  311.47 x 157.68 um
 ===================================================================================  ==========
 
 Macro band and channels
@@ -463,7 +464,7 @@ the eastern one is not (R0). The register columns stand in the channel between t
 groups stand back to back with only their two halos (1.08 um each) between them, and the four
 channels share the rest of the width equally:
 
-   channel = (290.74 − 183.35 − 3 x 2.16) / 4 = 25.16 um (rounded down to whole sites)
+   channel = (307.15 − 183.35 − 3 x 2.16) / 4 = 29.27 um (rounded down to whole sites)
 
 .. table:: Register columns and channel need
 
@@ -483,8 +484,8 @@ rows of 0.27 um and need about two scan flops (1.35 um each) a row. A 256x128 ma
 0.288 um and needs about one. A column that serves facing macros stands in the middle of their
 channel, and a column shared across channels stands beside the middle macro's pins. The write
 span adds hold delay cells (about 0.43 um a bit) for the 50 ps hold at the SRAM inputs. The need
-assumes 60% cell density plus both halos, so the 25 um channels leave room for the first stages
-of the logic that the columns feed. South of the band, 59.6 um of rows hold the sampler's adder
+assumes 60% cell density plus both halos, so the 29 um channels leave room for the first stages
+of the logic that the columns feed. South of the band, 68.3 um of rows hold the sampler's adder
 tree under the pixel pair, the passes under the record and estimate pairs, the AHB slave and bridge
 in the southwest, and the output stream at the east edge. The floorplan script stops when a
 channel would be narrower than four halos (4.32 um).

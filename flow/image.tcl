@@ -1,6 +1,7 @@
 # Layout picture
 set build_dir $::env(BUILD_DIR)
-read_db $build_dir/3_place.odb
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "3_place"}]
+read_db $build_dir/$stage.odb
 set block [ord::get_db_block]
 
 # Show cells and macros without the power grid
@@ -19,4 +20,4 @@ close $slots
 
 set die [$block getDieArea]
 save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
-  -width 1600 $build_dir/3_place.png
+  -width 1600 $build_dir/$stage.png
