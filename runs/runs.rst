@@ -98,3 +98,33 @@ Placement figures use ideal clocks. Area is the standard-cell area, macros exclu
      - 0
      - 9,906
      - `signoff <signoff.rst>`_
+   * - fourth placement, frozen RTL
+     - a23324b
+     - placement
+     - -5.0
+     - -22.1
+     - +4.8
+     - 
+     - 
+     - 11,037
+     - `second pass <second_pass.rst>`_
+   * - ECO trial on the first routed database
+     - ce40a1a (RTL), ECO script not yet committed
+     - ECO repair (route not finished)
+     - -93.7
+     - 
+     - +8.0
+     - 
+     - 
+     - 
+     - `second pass <second_pass.rst>`_
+   * - second whole pass: scripted tree, route, ECO and sign-off
+     - a23324b (RTL), 474c2cf (back end)
+     - GDS, sign-off
+     - +5.0
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 11,297
+     - `second pass <second_pass.rst>`_

@@ -5,11 +5,11 @@ sequencer's image-analysis ASIC, built flat in ASAP7 at 960 ps (1.042 GHz). It t
 2,048-pixel strip of one color channel, four 12-bit pixels and one well record every cycle,
 samples each nanowell from a 3x3 window with phase-dependent weights, removes the crosstalk of
 its six neighbours with two Jacobi passes, and gives one 32-bit intensity per well. It holds
-about 69,000 synthesized cells and eight SRAM macros (two pixel line buffers, three record and
+82,447 synthesized cells and eight SRAM macros (two pixel line buffers, three record and
 three estimate buffers). The design goes from SystemVerilog through our own Yosys and OpenROAD
 Tcl flow to GDS.
 
-![Placed extractor: the macro band in the north, the sliced register columns in green](runs/place.png)
+![Routed extractor: the macro band in the north, the sliced register columns in green](runs/routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports, streams and
 registers are in [doc/interface.rst](doc/interface.rst), and the review findings in
@@ -17,34 +17,52 @@ registers are in [doc/interface.rst](doc/interface.rst), and the review findings
 
 ## Status
 
-The design is **not signed off**: only a `signoff run` that ends in SIGNOFF PASS is. The first
-whole run, on the routed GDS of commit ce40a1a (RTL and placement) and 1371347 (back end), ended
-in SIGNOFF FAIL with 23 checks passed, among them equivalence, RTL match, crossings, routing,
-DRC, LVS, power and IR drop. Open are setup at the slow corner (−143 ps on the pass-1 pair sum),
-one hold endpoint at −1.3 ps, 93 slew violations, one clock pin's slew at the typical corner,
-and gate-level simulation, which fails because the AHB slave's reset-free address flops can
-start in a state that holds HREADYOUT low through the fabric reset. Each stands in
-`signoff/pending` with its figure; [runs/signoff.rst](runs/signoff.rst) gives the run. The
-project's own checks of the clock tree, slots, outline, SLVT share, scan shift and four-state
-reset all pass on that database. The RTL is not frozen: the timing misses call for an RTL
-change in the passes and the sampler, and the AHB slave needs the power-up fix.
+The design is **signed off**: `signoff run signoff/extractor.toml`, on the routed GDS of the
+second whole pass in both modes (`func` and `shift`) at SS, TT and FF, ended in
+`SIGNOFF PASS extractor: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+record`. The pending list is empty. The ASAP7 kit has no antenna rules and no LVS deck, so
+signoff's LVS traces the GDS's metal to the cells' pins and extracts no devices, and the SRAM
+power and timing views are typical only, so power, IR drop and the paths through the macros
+are estimates.
+
+Each run is recorded in [runs/](runs/runs.rst). The figures below come from the second whole
+pass ([record](runs/second_pass.rst)): RTL of commit a23324b, back end of commit 474c2cf, and
+the sign-off configuration of commit 116675b. The own checks (`make checks`) all pass on its
+final database.
+
+Open items, none of which signoff judges:
+
+- The own clock check sees only the free-running clock pins in the shift mode, because OpenSTA
+  passes no edge through a clock gate whose test enable is held at 1.
+- The floorplan script still computes the outline from the netlist at every run. It gives the
+  frozen outline for the frozen RTL, but does not yet stop when a netlist would move it.
+- The ECO stage's detailed route reworks the whole layout, about 50 minutes and 37 GB a round.
+- The core_clk trunk is placed by script but not held on M7.
+
+## RTL freeze
+
+The RTL is frozen at commit a23324b. Its synthesized area is 24,695.8 µm² (9,560.5 µm² of
+82,447 cells and 15,401.4 µm² of macros). At 53% starting utilization and 2:1 this gives a
+core of 307.152 × 153.360 µm (ratio 2.003) in a die of 311.472 × 157.680 µm, at 52.99%. A
+later RTL change needs a reason from a report, a review finding or a failing test.
 
 ## Targets and measured results
 
 | target (specification) | measured | run |
 |---|---|---|
-| four pixels accepted every cycle, no input stall | 4.0 pixels a cycle, 0 stall cycles over three back-to-back frames | bench, workload run |
-| core_clk 960 ps, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | −143.0 ps on the routed layout (78 endpoints); −53.9 ps at placement with ideal clocks | [sign-off](runs/signoff.rst), [placement](runs/placement.rst) |
-| hold at FF, 8 ps uncertainty | −1.3 ps, one endpoint, in both modes | [sign-off](runs/signoff.rst) |
-| insertion delay ≤ 350 ps, skew ≤ 80 ps | 343.9 ps and 73.9 ps at SS, 247.7 ps and 62.4 ps at FF, extracted | [sign-off](runs/signoff.rst) |
-| 2:1 outline at 53% starting utilization | core 299.376 × 149.040 µm (2.009), die 303.696 × 153.360 µm, 53.00% | floorplan of ce40a1a |
-| SLVT ≤ 25% of cells | 19.0% of 76,648 cells | [sign-off](runs/signoff.rst) |
-| signals through M7, M8 and M9 for power | signals M2 to M7 (sign-off routing passes), grid on M1, M2, M5 to M9 | [sign-off](runs/signoff.rst) |
-| sliced registers ≤ 2 µm from their slots | 1,536 registers, 0.000 µm after routing | [sign-off](runs/signoff.rst) |
-| static IR drop ≤ 3% | VDD 1.75%, VSS 2.61% (estimate: typical-only SRAM models) | [sign-off](runs/signoff.rst) |
-| cells (planned 50,000, ceiling 100,000) | 68,982 synthesized at PHASES = 9, 78,060 instances placed with taps | [phases](runs/phases.rst) |
-| coverage ≥ 90% of lines and branches | 99.66% and 99.54% | sign-off function group |
-| mutants ≥ 26 of 30 and 14 of 20 | 26 of 30 and 20 of 20 | sign-off function group |
+| four pixels accepted every cycle, no input stall | 4.0 pixels a cycle, 0 stall cycles over three back-to-back frames | sign-off goals, workload run |
+| core_clk 960 ps, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | +5.0 ps (u_pass1.well[0] to u_pass1.operand_low[73]), extracted | [second pass](runs/second_pass.rst) |
+| fabric_clk 2.5 ns asynchronous, scan shift 100 MHz | met in both modes at SS, TT and FF | [second pass](runs/second_pass.rst) |
+| hold at FF, 8 ps uncertainty | +1.5 ps (scan_in[6] to a scan input), both modes | [second pass](runs/second_pass.rst) |
+| insertion delay ≤ 350 ps, skew ≤ 80 ps | 321.8 ps and 57.6 ps at SS, 223.8 ps and 43.9 ps at FF, over 8,197 clock pins | [second pass](runs/second_pass.rst), `make checks` |
+| 2:1 outline at 53% starting utilization | core 307.152 × 153.360 µm (2.003), die 311.472 × 157.680 µm, 52.99% | [second pass](runs/second_pass.rst) |
+| SLVT ≤ 25% of cells | 8.78% of 91,323 placed cells | [second pass](runs/second_pass.rst), `make checks` |
+| signals through M7, M8 and M9 for power | signals M2 to M7, none above; grid on M1, M2, M5 to M9 | [second pass](runs/second_pass.rst) |
+| sliced registers ≤ 2 µm from their slots | 1,536 registers, 0.000 µm after routing | [second pass](runs/second_pass.rst), `make checks` |
+| static IR drop ≤ 3% | VDD 2.09%, VSS 2.77% (estimate: typical-only SRAM models) | [second pass](runs/second_pass.rst) |
+| cells (planned 50,000, ceiling 100,000) | 82,447 synthesized, 91,323 placed with the tree, repair and taps | [second pass](runs/second_pass.rst) |
+| coverage ≥ 90% of lines and branches | 99.66% and 99.54% | sign-off coverage |
+| mutants ≥ 26 of 30 and 14 of 20 | 26 of 30 and 20 of 20 | sign-off mutants |
 
 ## Building and testing
 
@@ -57,11 +75,13 @@ ASAP7 platform under `$FLOW_HOME`. `build/` is the build folder.
 |---|---|
 | `make ci` | the test command of CI: model tests, sign-off of the design, testbench, coverage and mutants, the flow through placement, the floorplan check, `signoff --early` on the placed database, and the bad-input tests of the own checks |
 | `make place` | synthesis, floorplan, scan-flop swap, slices and placement |
-| `make gds` | every stage to the routed, filled GDS |
+| `make gds` | every stage to the routed, filled GDS, with the ECO on the routed database (`make eco`) |
+| `make picture`, `make picture-routed` | the placed and routed pictures in runs/ |
 | `make signoff` | the whole flow, the full `signoff run` and the own checks (hours) |
 | `make checks` | the own checks on the final database: clock insertion and skew, slots, outline and SLVT share, scan shift, four-state reset |
 | `make cases` | regenerates tests/cases from the reference model |
 
 `NUM_CORES` (default 4) sets the thread count of every stage, and `ROUTE_CORES` (default 12)
-that of detailed routing. A stage reruns when the content
-of its inputs changes.
+that of detailed routing. A stage reruns when the content of its inputs changes. With
+`NUM_CORES=8`, `make gds` took about 3.2 hours, most of it in the two detailed routes, with a
+peak of 37 GB in the ECO stage; the whole `signoff run` took another 48 minutes at `-j 8`.
