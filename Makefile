@@ -23,7 +23,7 @@ CONSTRAINTS := constraints/func.sdc /opt/signoff/sdc.tcl
 .PHONY: all synth floorplan scanswap slice place image check-floorplan check-floorplan-test \
 	cases bench early ci clean-flow FORCE stitch cts route eco final gds checks check-tests \
 	check-slots check-area check-clock scan-shift scan-shift-test reset-check reset-check-test \
-	model-test function signoff picture picture-routed
+	model-test function signoff picture picture-routed views check-views check-tests-final check-trunk
 
 all: place
 
@@ -194,6 +194,63 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.tcl flow/gds.py
 
 gds: $(BUILD)/6_final.gds
 
+# Hand-off views
+# Each model and each mode's constraints are written in a session of their own, since a
+# session with both corners loaded gives the fast model the slow clock latency.
+VIEWS := build/views
+VIEW_MODELS := $(VIEWS)/extractor_slow_func.lib $(VIEWS)/extractor_fast_func.lib
+VIEW_SDCS := $(VIEWS)/extractor_func.sdc $(VIEWS)/extractor_shift.sdc
+VIEW_FILES := $(VIEWS)/extractor.lef $(VIEW_MODELS) $(VIEW_SDCS) $(VIEWS)/extractor.v \
+	$(VIEWS)/extractor.gds $(VIEWS)/extractor.spef $(VIEWS)/slice.tcl $(VIEWS)/slots.tsv
+VIEW_RUN = @mkdir -p $(VIEWS); echo "Writing $@"; env VIEW_DIR=$(VIEWS) $(1) $(OPENROAD) flow/views.tcl \
+	> $(LOGS)/$(notdir $@).log 2>&1 || { tail -20 $(LOGS)/$(notdir $@).log; exit 1; }; \
+	grep "^Views: " $(LOGS)/$(notdir $@).log
+
+$(VIEWS)/views.stamp: $(BUILD)/6_final.odb $(BUILD)/6_final.spef FORCE
+	@mkdir -p $(VIEWS)
+	$(call stamp,$@,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl $(SETTINGS) $(CONSTRAINTS) constraints/shift.sdc,openroad -version)
+
+$(VIEWS)/extractor.lef: $(VIEWS)/views.stamp
+	$(call VIEW_RUN,VIEW=lef)
+
+$(VIEWS)/extractor_%_func.lib: $(VIEWS)/views.stamp
+	$(call VIEW_RUN,VIEW=liberty VIEW_CORNER=$* VIEW_MODE=func)
+
+$(VIEWS)/extractor_%.sdc: $(VIEWS)/views.stamp
+	$(call VIEW_RUN,VIEW=sdc VIEW_MODE=$*)
+
+$(VIEWS)/extractor.v: $(BUILD)/6_final.odb
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/6_final.v $@
+
+$(VIEWS)/extractor.gds: $(BUILD)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/extractor.spef: $(BUILD)/6_final.odb
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/6_final.spef $@
+
+$(VIEWS)/slice.tcl: flow/slice.tcl
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/slots.tsv: $(BUILD)/slots.tsv
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+views: $(VIEW_FILES)
+
+check-views: $(VIEW_FILES)
+	@echo "Check views"
+	@VIEW_LEF=$(VIEWS)/extractor.lef VIEW_LIBERTY="$(VIEW_MODELS)" $(OPENROAD) flow/checks/read_views.tcl \
+		> $(LOGS)/check_views_read.log 2>&1 || { tail -5 $(LOGS)/check_views_read.log; exit 1; }
+	@grep "^CHECK " $(LOGS)/check_views_read.log
+	@$(PYTHON) flow/checks/check_views.py --def $(BUILD)/6_final.def --lef $(VIEWS)/extractor.lef \
+		--netlist $(VIEWS)/extractor.v --sdc $(VIEWS)/extractor_func.sdc --config signoff/extractor.toml \
+		--liberty $(VIEW_MODELS) > $(LOGS)/check_views.log 2>&1; status=$$?; \
+		grep -E "^(FAIL|CHECK) " $(LOGS)/check_views.log; exit $$status
+
 # Own checks of targets that signoff does not measure
 CHECK := $(OPENROAD) -threads $(NUM_CORES)
 define check
@@ -226,11 +283,21 @@ reset-check: $(BUILD)/6_final.odb
 reset-check-test: $(BUILD)/1_synth.v
 	tclsh tests/reset_four_state.tcl -break $<
 
-checks: check-slots check-area check-clock scan-shift reset-check
+# The core_clk trunk, from the first root buffer to the first tree node
+check-trunk: $(BUILD)/6_final.odb
+	@echo "Check trunk"
+	@$(PYTHON) flow/checks/check_trunk.py --def $(BUILD)/6_final.def > $(LOGS)/check_trunk.log 2>&1; \
+		status=$$?; grep -E "^(PASS|FAIL|CHECK) " $(LOGS)/check_trunk.log; exit $$status
+
+checks: check-slots check-area check-clock scan-shift reset-check check-views check-trunk
 
 # Bad inputs that each own check must reject
 check-tests: $(BUILD)/2_3_slice.odb $(BUILD)/2_1_floorplan.odb check-floorplan-test scan-shift-test reset-check-test
 	tests/checks/bad_inputs.sh slots area
+
+# Bad inputs of the checks that need the routed database and its views
+check-tests-final: $(BUILD)/4_cts.odb $(BUILD)/6_final.odb $(VIEW_FILES)
+	tests/checks/bad_inputs.sh clock views trunk
 
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/3_place.odb
@@ -278,6 +345,7 @@ signoff: $(BUILD)/6_final.gds
 	@status=0; \
 	$(SIGNOFF) run signoff/extractor.toml --out build/signoff-full -j $(NUM_CORES) || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) check-tests-final || status=1; \
 	exit $$status
 
 clean-flow:

@@ -10,6 +10,11 @@ set ratio_target 2.0
 set ratio_tolerance 0.1
 set slvt_limit 25.0
 
+# Outline fixed at RTL freeze
+# A netlist that would move the outline stops here, since the floorplan script computes it.
+set frozen_die {311.472 157.680}
+set frozen_core {307.152 153.360}
+
 proc fail {figure} {
   puts "CHECK area FAIL: $figure"
   exit 1
@@ -54,6 +59,12 @@ puts [format "Area: die %.3f x %.3f um, core %.3f x %.3f um (%.1f um2)" \
 puts [format "Area: core margins %.3f west, %.3f south, %.3f east, %.3f north (um)" \
   [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$core yMin] - [$die yMin]}]] \
   [um [expr {[$die xMax] - [$core xMax]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
+
+# Hold the outline to the frozen one
+set outline_error [expr {max(abs($die_width - [lindex $frozen_die 0]), abs($die_height - [lindex $frozen_die 1]),
+  abs($core_width - [lindex $frozen_core 0]), abs($core_height - [lindex $frozen_core 1]))}]
+judge outline [expr {$outline_error < 0.001}] [format "die %.3f x %.3f um, core %.3f x %.3f um, frozen die %s and core %s um" \
+  $die_width $die_height $core_width $core_height [join $frozen_die " x "] [join $frozen_core " x "]]
 
 # Sort the instances
 # Fill and decap cells are CORE SPACER in the kit's LEF, taps CORE WELLTAP.

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Bad-input tests of the layout checks
-# Usage: tests/checks/bad_inputs.sh slots|area|clock ...
+# Usage: tests/checks/bad_inputs.sh slots|area|clock|views|trunk ...
 
 set -u
 bad_dir=${BAD_DIR:-build/reports/bad}
@@ -83,7 +83,7 @@ for check in "$@"; do
         TEST_OUT="$bad_dir/area.odb" $openroad tests/checks/stretch_outline.tcl || continue
       run_check "area with a wider outline and 30% SLVT" "$bad_dir/area.log" fail \
         "CHECK_DB=$bad_dir/area.odb CHECK_NETLIST=$netlist $openroad flow/checks/check_area.tcl" \
-        "^FAIL utilization: " "^FAIL die_ratio: " "^FAIL core_ratio: " "^FAIL slvt_share: 30\." \
+        "^FAIL utilization: " "^FAIL outline: die 341\.472 x 157\.680" "^FAIL die_ratio: " "^FAIL core_ratio: " "^FAIL slvt_share: 30\." \
         "^CHECK area FAIL: "
       ;;
 
@@ -103,6 +103,36 @@ for check in "$@"; do
         "^\[slow\] FAIL insertion core_clk: " "^\[slow\] FAIL skew core_clk: " \
         "^\[slow\] FAIL slew fabric_clk: " "^\[fast\] FAIL slew fabric_clk: " \
         "^CHECK clock FAIL: slow: .*; fast: "
+      ;;
+
+    views)
+      views=${VIEWS_DIR:-build/views}
+      layout=${VIEWS_DEF:-build/flow/6_final.def}
+      arguments="--def $layout --netlist $views/extractor.v --sdc $views/extractor_func.sdc --config signoff/extractor.toml"
+      run_check "views in $views" "$bad_dir/views_good.log" pass \
+        "python3 flow/checks/check_views.py $arguments --lef $views/extractor.lef --liberty $views/extractor_slow_func.lib"
+      make_input views "$bad_dir/views_input.log" python3 tests/checks/damage_views.py \
+        "$views/extractor.lef" "$views/extractor_slow_func.lib" "$bad_dir/views.lef" "$bad_dir/views.lib" || continue
+      run_check "views with a pin dropped, a pin moved and an output without arcs" "$bad_dir/views.log" fail \
+        "python3 flow/checks/check_views.py $arguments --lef $bad_dir/views.lef --liberty $bad_dir/views.lib" \
+        "^FAIL lef_pins: .*missing \['intensity_tvalid'\]" "^FAIL lef_shapes: 1 pins .*pixel_tvalid" \
+        "^FAIL extractor_slow_func_arcs: 1 pins .*intensity_tlast" "^CHECK views FAIL: "
+      head -n 400 "$views/extractor_slow_func.lib" > "$bad_dir/views_cut.lib"
+      run_check "views read back with a model cut short" "$bad_dir/views_read.log" fail \
+        "VIEW_LEF=$views/extractor.lef VIEW_LIBERTY=$bad_dir/views_cut.lib $openroad flow/checks/read_views.tcl" \
+        "!^CHECK views read PASS"
+      ;;
+
+    trunk)
+      layout=${TRUNK_DEF:-build/flow/6_final.def}
+      run_check "trunk in $layout" "$bad_dir/trunk_good.log" pass \
+        "python3 flow/checks/check_trunk.py --def $layout"
+      make_input trunk "$bad_dir/trunk_input.log" python3 tests/checks/damage_trunk.py \
+        "$layout" "$bad_dir/trunk.def" || continue
+      run_check "trunk with two nets on lower layers" "$bad_dir/trunk.log" fail \
+        "python3 flow/checks/check_trunk.py --def $bad_dir/trunk.def" \
+        "^FAIL upper: " "^FAIL vertical: " "^CHECK trunk FAIL: "
+      rm -f "$bad_dir/trunk.def"
       ;;
 
     *)

@@ -1,0 +1,139 @@
+Integration notes
+=================
+
+The extractor is handed to the chip top as a hardened block with one outline, one supply pair
+and two clocks. You place it as a macro from its abstract, time it from its Liberty models or
+flat from its netlist and parasitics, and join its supply pins on M9. The ports and their
+protocols are in the interface document, and the plan and its budgets in the specification.
+
+Views
+-----
+
+``make views`` writes every view into ``build/views`` from the final database, and
+``make check-views`` reads them back and holds them to the layout. Both are part of
+``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``extractor.gds``
+     - the routed and filled layout, streamed with the kit's layer map. The SRAMs are the kit's
+       abstract macros, and their layout is not in the file.
+   * - ``extractor.lef``
+     - the abstract: a CLASS BLOCK of 311.472 x 157.680 um, its signal pins on M4 and M5 and its
+       supply pins on M9, with M1 to M9 blocked over the whole block
+   * - ``extractor.v``
+     - the scan-inserted netlist of the final database, without fill and tap cells and without
+       supply ports
+   * - ``extractor.spef``
+     - the parasitics of the final database, extracted with the kit's RC rules
+   * - ``extractor_slow_func.lib``, ``extractor_fast_func.lib``
+     - timing models of the functional mode at SS (0.63 V, 100 C) and FF, each written in a
+       session with only its own corner loaded
+   * - ``extractor_func.sdc``, ``extractor_shift.sdc``
+     - the block's constraints of each mode as the layout resolves them, for flat timing with the
+       netlist and parasitics
+   * - ``slice.tcl``, ``slots.tsv``
+     - the slice script and the slot of every sliced register that it placed
+
+Placement and pins
+------------------
+
+The block must be placed in R0 so that its pins keep their edges. The input streams enter on
+the west edge, the intensity stream leaves on the east edge, and AHB-Lite, both clocks, both
+resets and the scan ports are on the south edge. ``core_clk`` is at the southwest corner, 7.6 um
+from the west edge, and comes from the registration block's tree. The macro band lies along the
+north edge, so no pin is on that edge. Your routes must not cross the block on any layer.
+
+Clocks and latency
+------------------
+
+Both clocks are propagated inside the block. The models carry the clock tree's latency as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which the top's tree builder and timer
+read to balance the block against the registration block.
+
+.. table:: Clock latency in the models (rise, ps)
+
+   ==============  ============  ============
+   clock           SS min, max   FF min, max
+   ==============  ============  ============
+   ``core_clk``    228, 292      158, 206
+   ``fabric_clk``  41, 49        29, 35
+   ==============  ============  ============
+
+The own clock check on the final layout measured a core_clk insertion delay of at most 321.8 ps at
+SS and 223.8 ps at FF over every flip-flop and SRAM clock pin, against the cap of 350 ps. That
+check, not the model, is the figure judged against the cap. The two are computed differently and
+are not expected to agree.
+
+Timing budgets
+--------------
+
+The ports were closed to the budgets of the specification (Timing budgets), each counted from the
+mean clock arrival at the block's registers. The models turn those paths into setup and hold
+arcs against the clock ports, so the top's own paths to the block are judged on the models alone.
+
+The models were written from the constraints without their driving cell (BUFx2_ASAP7_75t_R on
+every input). A driving cell on the clock ports would otherwise be counted into every arc, and
+the top's real drivers would be counted twice. The reset ports have setup arcs only, since each
+ends at a two-edge synchronizer in its own domain and has no hold check. ``scan_en`` and
+``test_mode`` have no arcs in the functional models, because the mode holds them at 0.
+
+Note that the narrowest hold margin in the block is at the scan inputs (1.5 ps at FF on
+``scan_in[6]`` in the sign-off run), so the top must not feed a scan input faster than the
+BUFx2 driver and 4 fF load of the block's constraints.
+
+Scan
+----
+
+.. table:: Scan chains
+
+   ======  ==============  ======
+   chain   clock           flops
+   ======  ==============  ======
+   0       ``core_clk``    1,022
+   1 to 7  ``core_clk``    1,023
+   8       ``fabric_clk``  80
+   ======  ==============  ======
+
+The chains are stitched by location, shift at 100 MHz, and invert, because the scan flops have only
+a QN output. ``scan_en`` selects shift and enables every clock gate. ``test_mode`` is read by no
+logic. No shift-mode timing model is handed over. OpenSTA passes no edge through a clock gate
+whose test enable is held at 1, so a model of that mode would leave the gated registers out. Time
+the top's scan paths to the block against the budgets in ``extractor_shift.sdc`` (3,000 ps each
+way at 10 ns) instead.
+
+Power
+-----
+
+VDD and VSS are the block's supply pins, 1.6 um wide vertical straps on M9 at 21.6 um a net, over
+the full height of the core. M8 and M9 carry only power. The static drop was judged with each
+net fed along all of its M9 pins, at SS with the workload run's activity and 3 mW for each 256x128
+and 5 mW for each 256x256 macro. It read 2.09% on VDD and 2.77% on VSS, both at the east
+estimate macro. The limit of 3% per rail is shared with the top, so the top's grid may add at
+most 0.91% on VDD and 0.23% (1.4 mV) on VSS at the block's pins. You must connect every M9
+strap over its length, or give the block more of the limit.
+
+The total power in the workload run was 83.5 mW at SS. Power, drop and the paths through the
+SRAMs are estimates, because the SRAM views are typical only.
+
+Slice script
+------------
+
+``slice.tcl`` places the read and write registers of the sampler and both passes in bit-ordered
+columns beside the SRAM pins that they serve, and writes each register's slot into ``slots.tsv``.
+It runs on the scan-swapped floorplan, before global placement. No sliced register is more than
+2 um from its slot in the routed database, and the slot check read 0.000 um. If you reroute the
+block, keep those registers fixed, or run the slot check again.
+
+Limitations
+-----------
+
+- One set of RC rules serves both corners, so the SPEF is the same at SS and FF.
+- The SRAMs' timing and power views are typical only. The models derate the macros by 10%
+  instead of 5%.
+- The kit has no LVS deck, so the layout's metal was traced to the cells' pins and no devices
+  were extracted.
