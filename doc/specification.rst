@@ -433,7 +433,8 @@ Outline
 
 The outline is a rectangle about twice as wide as it is tall. Starting utilization is (synthesized
 cell area + macro area) / core area = 53%, counted as OpenROAD's initialize_floorplan counts it.
-The floorplan script computes the outline from the synthesized netlist at every run. It rounds
+The floorplan script computes the outline from the synthesized netlist at every run, and the
+area check fails when the die or the core differs from the frozen outline below. It rounds
 the height to whole steps of 2.16 um (eight rows), which puts the macros' pins on M4 tracks when
 they stand flush with the north edge, and gives the width the exact area. The outline is fixed at
 RTL freeze. The area check accepts a starting utilization of 52.5% to 53.5% and an aspect ratio of
@@ -565,8 +566,9 @@ Clock tree
 ----------
 
 core_clk enters at the southwest corner, from the registration block's tree, and most flops and
-all eight macros lie north and east of it. The trunk runs on M7 with large SLVT buffers from the
-pin to the centre of the core, and a balanced tree below it also balances the gated branches. Each
+all eight macros lie north and east of it. The trunk runs with large SLVT buffers from the pin
+to the centre of the core, north on M7 and east on M6, because M7 is a vertical layer and M8 is
+kept for power, and a balanced tree below it also balances the gated branches. Each
 SRAM clock pin (25 fF, as much as 54 flop clock pins) gets its own buffer on the parent of its
 column's leaf, so the macros are balanced with their columns.
 
@@ -575,7 +577,7 @@ column's leaf, so the macros are balanced with their columns.
    ==================================================  ===
    segment                                             ps
    ==================================================  ===
-   trunk, 218 um on M7, four BUFx12f SLVT stages       100
+   trunk, 218 um on M6 and M7, four SLVT stages        100
    clock gate (ICG, about 12 fF)                       45
    balanced tree, four LVT stages to the leaf buffers  160
    leaf nets                                           15
@@ -672,6 +674,49 @@ bounds of the interface specification (sections Access rules and After a fabric 
 add the held cycles to an access taken while the fabric ports are blocked. Each run prints the
 range of wait states that it saw for each kind.
 
+Mutants without an effect at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four mutants of the sign-off draw pass every run, and no stimulus can make them visible at the
+ports. Each one adds a macro read in a cycle that has no access in the design, and none removes an
+access or turns a read into a write. A read leaves the array as it was, so such a mutant can only
+change the word held in a read column. A stream or row register that serves a counted line or
+neighbour copies its column only after its own read of that word, and the schedule keeps that read
+in place in every line state. Any other copy feeds a line that is neither written back nor sent
+out, or a neighbour whose product is forced to zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - change
+     - added read
+     - why no port shows it
+   * - ``estimate_buffer`` resets ``request_enable[0]`` to 1
+     - estimate macro 0, word 0, in the first advance cycle after each core reset
+     - no line descriptor is valid yet, and a stream that is used reads its own word before it
+       copies column 0
+   * - ``pixel_line_buffer`` requests a read on every even step
+     - both pixel macros in frame rows 0 and 1, in drain rows and at step 510 of a frame's last
+       row
+     - rows are copied only in line rows, each from the read two steps before, and reads and
+       writes fall on steps of opposite parity
+   * - ``record_buffer`` also enables macro 1 for a pass-2 read of a macro-0 line
+     - record macro 1, word 0, in record phase 0
+     - it falls after pass 1 has copied macro 1 (phase 3) and before pass 1 reads it again
+       (phase 1), and pass 2 copies macro 0 at that time
+   * - ``u_pass1`` takes the descriptor of line h instead of h + 2 for the +2 read whenever bit
+       1 of (h + 2) mod 8 is set
+     - y of line h + 2 in slot 5, also when that line lies outside the frame
+     - the read falls where the slot table places it inside a frame, and the separate
+       ``line_ok`` decision keeps neighbour 5 out of the sum
+
+The only stated rule that these mutants break is the one in section Memories, that a macro's chip
+enable is raised only in its own slots, which matters for the macro power behind the IR-drop
+budget. No assertion in the buffer units checks that rule. It could not catch these mutants
+either, because sign-off simulates a mutant as a flat netlist without the RTL's assertions, and
+the testbench reads no signal inside the block.
+
 Assertions
 ----------
 
@@ -713,11 +758,20 @@ cases.
      - each sliced register's distance from its slot (at most 2 um), and none missing
    * - ``flow/checks/check_clock.tcl``
      - core_clk insertion delay (at most 350 ps) and skew (at most 80 ps) over every flip-flop
-       and SRAM clock pin, at SS and FF, and the slew at every pin of a clock tree wherever the
-       constraints set a clock-path transition limit
+       and SRAM clock pin, at SS and FF in both modes, and the slew at every pin of a clock tree
+       wherever the constraints set a clock-path transition limit. In the shift mode scan_en is
+       released from its case analysis, because OpenSTA passes no edge through a clock gate
+       whose test enable is held at 1.
    * - ``flow/checks/check_area.tcl``
-     - starting utilization (53% within half a point), core and die aspect ratio (2.0 within 0.1)
-       and the SLVT share of the standard cells (at most 25%)
+     - die and core equal to the frozen outline, starting utilization (53% within half a
+       point), core and die aspect ratio (2.0 within 0.1) and the SLVT share of the standard
+       cells (at most 25%)
+   * - ``flow/checks/check_trunk.py``
+     - at least 90% of the core_clk trunk's wire on M6 and M7, and 90% of its vertical wire on M7
+   * - ``flow/checks/check_views.py``, ``flow/checks/read_views.tcl``
+     - the hand-off abstract, netlist and timing models against the final DEF: size, pins,
+       shapes, directions, blockage and the arcs of every timed port, and both views read back
+       by OpenROAD
    * - ``tests/scan_shift.tcl``
      - a pattern shifted through every chain of the netlist arrives intact at its scan_out
    * - ``tests/reset_four_state.tcl``

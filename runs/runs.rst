@@ -128,3 +128,13 @@ Placement figures use ideal clocks. Area is the standard-cell area, macros exclu
      - 0
      - 11,297
      - `second pass <second_pass.rst>`_
+   * - hand-off views and sign-off under signoff 1.6d, on the second pass's database
+     - a23324b (RTL), 474c2cf (back end), views of this record's commit
+     - views, sign-off
+     - +5.0
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 11,297
+     - `handoff <handoff.rst>`_

@@ -92,6 +92,16 @@ puts "Clock: [dict size $masters] masters, each with a $corner Liberty model"
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
+# Free the scan enable in the shift mode
+# OpenSTA passes no edge through a clock gate whose SE is held at 1, which would leave every
+# gated register without a latency. The gate's clock-to-output delay is the same whichever
+# enable holds it open, so the tree is measured with scan_en free.
+if {$mode eq "shift"} {
+  if {[get_ports -quiet scan_en] eq ""} { fail "the design has no port scan_en" }
+  unset_case_analysis [get_ports scan_en]
+  puts "Clock: scan_en released from its case analysis"
+}
+
 # Annotate parasitics
 set unannotated {}
 if {$spef_file ne ""} {
@@ -146,7 +156,7 @@ proc judge {name passed figure} {
   }
 }
 
-if {$mode eq "func" && [get_clocks -quiet $judged_clock] eq ""} {
+if {[get_clocks -quiet $judged_clock] eq ""} {
   fail "the constraints define no clock $judged_clock"
 }
 
@@ -203,19 +213,17 @@ foreach clock [all_clocks] {
     $clock_name [dict size $tree_cells] [llength $tree_pins] [llength $sinks]]
 
   # Check that the trace reached every register the timer clocks
-  if {$mode eq "func"} {
-    set reached {}
-    foreach pin $sinks { dict set reached [get_full_name $pin] 1 }
-    set missed 0
-    foreach pin [all_registers -clock $clock -clock_pins] {
-      if {[get_property [get_cells -of_objects $pin] is_clock_gate]} continue
-      if {![dict exists $reached [get_full_name $pin]]} {
-        puts "MISSED [get_full_name $pin]"
-        incr missed
-      }
+  set reached {}
+  foreach pin $sinks { dict set reached [get_full_name $pin] 1 }
+  set missed 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_clock_gate]} continue
+    if {![dict exists $reached [get_full_name $pin]]} {
+      puts "MISSED [get_full_name $pin]"
+      incr missed
     }
-    if {$missed} { fail "the trace of $clock_name misses $missed clock pins that the timer clocks" }
   }
+  if {$missed} { fail "the trace of $clock_name misses $missed clock pins that the timer clocks" }
 
   # Measure the latency at each sink
   # The latency is the late arrival of the rising edge, with the constraints' derates.
@@ -235,10 +243,7 @@ foreach clock [all_clocks] {
   }
   if {[llength $unclocked]} {
     foreach name [lrange $unclocked 0 4] { puts "UNCLOCKED $name" }
-    puts "Clock $clock_name: [llength $unclocked] clock pins get no edge in the $mode mode"
-    if {$mode eq "func"} {
-      fail "[llength $unclocked] clock pins of $clock_name get no clock edge at the $corner corner"
-    }
+    fail "[llength $unclocked] clock pins of $clock_name get no clock edge in the $mode mode at the $corner corner"
   }
   if {[llength $latencies]} {
     set latencies [lsort -real -index 1 $latencies]
@@ -260,10 +265,8 @@ foreach clock [all_clocks] {
     }
   }
 
-  # Judge the core clock in the functional mode
-  # In the shift mode the timer passes no edge through a clock gate whose SE is held high,
-  # so only the slew is judged there.
-  if {$clock_name eq $judged_clock && $mode eq "func"} {
+  # Judge the core clock
+  if {$clock_name eq $judged_clock} {
     judge "insertion $clock_name" [expr {$latest <= $insertion_limit_ps}] \
       [format "%.1f ps, at most %.0f ps" $latest $insertion_limit_ps]
     judge "skew $clock_name" [expr {$skew <= $skew_limit_ps}] \

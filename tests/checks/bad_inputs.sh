@@ -103,6 +103,10 @@ for check in "$@"; do
         "^\[slow\] FAIL insertion core_clk: " "^\[slow\] FAIL skew core_clk: " \
         "^\[slow\] FAIL slew fabric_clk: " "^\[fast\] FAIL slew fabric_clk: " \
         "^CHECK clock FAIL: slow: .*; fast: "
+      run_check "clock in the shift mode with a late SRAM branch" "$bad_dir/clock_shift.log" fail \
+        "CHECK_DB=$bad_dir/clock.odb CHECK_MODE=shift CHECK_SDC=constraints/shift.sdc $openroad flow/checks/check_clock.tcl" \
+        "^\[slow\] Clock: scan_en released" "^\[slow\] Clock core_clk: $late_sram" \
+        "^\[slow\] FAIL insertion core_clk: " "^CHECK clock FAIL: slow: "
       ;;
 
     views)

@@ -1,0 +1,85 @@
+Hand-off views
+==============
+
+These runs used the final database of the second whole pass (RTL of a23324b, back end of
+474c2cf) without rebuilding it. They wrote the hand-off views, ran the whole sign-off again under
+signoff 1.6d, and extended the own checks.
+
+Sign-off under signoff 1.6d
+---------------------------
+
+The installed command was updated from the version of the second pass to 1.6d. The whole run
+(``signoff run signoff/extractor.toml --record -j 8``, 44 minutes) ended as before::
+
+   PASS  slack        36 of 36 items passed, 963 s
+   PASS  clocks       16 of 16 items passed, 1672 s
+   PASS  ir           2 of 2 items passed, 1690 s
+   PASS  drc          3 of 3 items passed, 1888 s
+   PASS  routing      6 of 6 items passed, 2321 s
+   SIGNOFF PASS extractor: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal the recorded ones in ``runs/signoff.csv``: setup +5.0 ps at SS
+(u_pass1.well[0] to u_pass1.operand_low[73]), hold +1.5 ps at FF (scan_in[6] to a scan input),
+port skew 30.6 ps on core_clk at SS, IR drop 2.09% on VDD and 2.77% on VSS, 83.5 mW.
+
+Views
+-----
+
+``make views`` wrote each timing model and each mode's constraints in a session of its own, in
+about two minutes at four threads. The models were written from the constraints without their
+input driving cell, so their slack lines differ a little from sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - setup WNS (ps)
+     - hold WNS (ps)
+   * - ``extractor_slow_func.lib`` (SS)
+     - +5.0
+     - +7.7
+   * - ``extractor_fast_func.lib`` (FF)
+     - +205.9
+     - +1.3
+
+A trial model of the shift mode at SS left ``scan_out[6]`` and seven inputs without any arc,
+because OpenSTA passes no edge through a clock gate whose test enable is held at 1. No shift
+model is handed over, and the integration notes say how to time scan at the top instead.
+
+The first abstract marked both clock pins as USE SIGNAL, and its blockages end at the block's last
+shape (156.995 um) rather than at the die's north edge (157.680 um). The views script now marks
+the clock ports in the abstract, and the views check requires each of M1 to M7 to be blocked from
+the west, south and east edges over the whole core.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - views (``make check-views``)
+     - both models and the abstract read back by OpenROAD. 266 signal pins in the DEF, LEF,
+       netlist and both models, every shape equal, every timed port with its arcs
+   * - trunk (``make check-trunk``)
+     - 197.5 um of core_clk trunk, 99.5% on M6 and M7, 99.5% of its 62.7 um vertical run on M7
+   * - clock, shift mode
+     - with scan_en released, 8,197 clock pins as in the functional mode: 321.8 ps and 57.6 ps at
+       SS, 223.8 ps and 43.9 ps at FF
+   * - area
+     - die 311.472 x 157.680 um and core 307.152 x 153.360 um, equal to the frozen outline
+
+Each new check failed on its bad input (``tests/checks/bad_inputs.sh clock views trunk``): an
+abstract with one pin dropped and one moved 1 um, a model with one output's arcs removed, a model
+cut short, a trunk moved to M3 and M4 (34.7% on M6 and M7), a die 30 um wider, and the late
+SRAM branch in the shift mode (809.5 ps at SS).
+
+Mutants
+-------
+
+The four survivors of sign-off's draw (4, 9, 13 and 19) were simulated against the unmutated RTL
+on the twelve bench runs and 48 more runs a mutant, comparing every output in every cycle. No
+output differed. Each mutant only adds a macro read whose data no output uses, so no new test
+was added. The argument for each is in the specification (Testbench runs, Mutants without an
+effect at the ports). The mutant figure stays at 26 of 30, exactly at the bar.

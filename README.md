@@ -12,7 +12,8 @@ Tcl flow to GDS.
 ![Routed extractor: the macro band in the north, the sliced register columns in green](runs/routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports, streams and
-registers are in [doc/interface.rst](doc/interface.rst), and the review findings in
+registers are in [doc/interface.rst](doc/interface.rst), the notes for the chip top in
+[doc/integration.rst](doc/integration.rst), and the review findings in
 [doc/design_review.rst](doc/design_review.rst). Runs are recorded in [runs/](runs/runs.rst).
 
 ## Status
@@ -20,24 +21,30 @@ registers are in [doc/interface.rst](doc/interface.rst), and the review findings
 The design is **signed off**: `signoff run signoff/extractor.toml`, on the routed GDS of the
 second whole pass in both modes (`func` and `shift`) at SS, TT and FF, ended in
 `SIGNOFF PASS extractor: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
-record`. The pending list is empty. The ASAP7 kit has no antenna rules and no LVS deck, so
+record`. The same database passed again, with the same figures, under signoff 1.6d
+([record](runs/handoff.rst)). The pending list is empty. The ASAP7 kit has no antenna rules and no LVS deck, so
 signoff's LVS traces the GDS's metal to the cells' pins and extracts no devices, and the SRAM
 power and timing views are typical only, so power, IR drop and the paths through the macros
 are estimates.
 
 Each run is recorded in [runs/](runs/runs.rst). The figures below come from the second whole
 pass ([record](runs/second_pass.rst)): RTL of commit a23324b, back end of commit 474c2cf, and
-the sign-off configuration of commit 116675b. The own checks (`make checks`) all pass on its
-final database.
+the sign-off configuration of commit 116675b. The hand-off views (`make views`) and the own
+checks (`make checks`, with the views and trunk checks) were run on that final database at
+commit ecd5322 and later, and all pass.
 
 Open items, none of which signoff judges:
 
-- The own clock check sees only the free-running clock pins in the shift mode, because OpenSTA
-  passes no edge through a clock gate whose test enable is held at 1.
-- The floorplan script still computes the outline from the netlist at every run. It gives the
-  frozen outline for the frozen RTL, but does not yet stop when a netlist would move it.
+- Four mutants of sign-off's draw survive (26 of 30, exactly at the bar). Each only adds a macro
+  read whose data no output uses, and no output differed in any cycle over 60 runs a mutant, so
+  no test can catch them at the ports. The argument is in the specification (Testbench runs).
+- The locked sign-off limits do not hold the frozen outline, so signoff does not judge it. The
+  own area check fails when the die or core leaves it.
+- No timing model of the shift mode is handed over, because OpenSTA leaves the gated registers
+  untimed while scan_en holds the clock gates open.
 - The ECO stage's detailed route reworks the whole layout, about 50 minutes and 37 GB a round.
-- The core_clk trunk is placed by script but not held on M7.
+- The core_clk trunk runs north on M7 and east on M6 (99.5% of its wire), as the resistance-aware
+  layer assignment put it. The trunk check measures this, but no route guide forces it.
 
 ## RTL freeze
 
@@ -54,7 +61,7 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 | core_clk 960 ps, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | +5.0 ps (u_pass1.well[0] to u_pass1.operand_low[73]), extracted | [second pass](runs/second_pass.rst) |
 | fabric_clk 2.5 ns asynchronous, scan shift 100 MHz | met in both modes at SS, TT and FF | [second pass](runs/second_pass.rst) |
 | hold at FF, 8 ps uncertainty | +1.5 ps (scan_in[6] to a scan input), both modes | [second pass](runs/second_pass.rst) |
-| insertion delay ≤ 350 ps, skew ≤ 80 ps | 321.8 ps and 57.6 ps at SS, 223.8 ps and 43.9 ps at FF, over 8,197 clock pins | [second pass](runs/second_pass.rst), `make checks` |
+| insertion delay ≤ 350 ps, skew ≤ 80 ps | 321.8 ps and 57.6 ps at SS, 223.8 ps and 43.9 ps at FF, over 8,197 clock pins in both modes | [second pass](runs/second_pass.rst), [hand-off](runs/handoff.rst), `make checks` |
 | 2:1 outline at 53% starting utilization | core 307.152 × 153.360 µm (2.003), die 311.472 × 157.680 µm, 52.99% | [second pass](runs/second_pass.rst) |
 | SLVT ≤ 25% of cells | 8.78% of 91,323 placed cells | [second pass](runs/second_pass.rst), `make checks` |
 | signals through M7, M8 and M9 for power | signals M2 to M7, none above; grid on M1, M2, M5 to M9 | [second pass](runs/second_pass.rst) |
@@ -76,12 +83,15 @@ ASAP7 platform under `$FLOW_HOME`. `build/` is the build folder.
 | `make ci` | the test command of CI: model tests, sign-off of the design, testbench, coverage and mutants, the flow through placement, the floorplan check, `signoff --early` on the placed database, and the bad-input tests of the own checks |
 | `make place` | synthesis, floorplan, scan-flop swap, slices and placement |
 | `make gds` | every stage to the routed, filled GDS, with the ECO on the routed database (`make eco`) |
+| `make views` | the hand-off views in build/views: GDS, abstract LEF, SS and FF timing models, netlist, SPEF, both modes' constraints, slice script and slots |
 | `make picture`, `make picture-routed` | the placed and routed pictures in runs/ |
-| `make signoff` | the whole flow, the full `signoff run` and the own checks (hours) |
-| `make checks` | the own checks on the final database: clock insertion and skew, slots, outline and SLVT share, scan shift, four-state reset |
+| `make signoff` | the whole flow, the full `signoff run`, the own checks and their bad-input tests (hours) |
+| `make checks` | the own checks on the final database: clock insertion and skew in both modes, slots, outline and SLVT share, scan shift, four-state reset, the hand-off views and the clock trunk's layers |
+| `make check-tests-final` | the bad-input tests of the clock, views and trunk checks |
 | `make cases` | regenerates tests/cases from the reference model |
 
 `NUM_CORES` (default 4) sets the thread count of every stage, and `ROUTE_CORES` (default 12)
 that of detailed routing. A stage reruns when the content of its inputs changes. With
 `NUM_CORES=8`, `make gds` took about 3.2 hours, most of it in the two detailed routes, with a
-peak of 37 GB in the ECO stage; the whole `signoff run` took another 48 minutes at `-j 8`.
+peak of 37 GB in the ECO stage; the whole `signoff run` took another 44 to 48 minutes at `-j 8`,
+and `make views` two minutes.
