@@ -82,9 +82,10 @@ the top's real drivers would be counted twice. The reset ports have setup arcs o
 ends at a two-edge synchronizer in its own domain and has no hold check. ``scan_en`` and
 ``test_mode`` have no arcs in the functional models, because the mode holds them at 0.
 
-Note that the narrowest hold margin in the block is at the scan inputs (1.5 ps at FF on
-``scan_in[6]`` in the sign-off run), so the top must not feed a scan input faster than the
-BUFx2 driver and 4 fF load of the block's constraints.
+At FF the narrowest hold margin at an input port is 9.4 ps (``scan_in[0]``) and 11.4 ps on
+AHB-Lite, against a BUFx2 driver with no minimum input delay, and 7.7 ps inside the block. The
+top's flat timing can read a block's inner hold a few picoseconds worse than the block alone, so
+time hold flat with the netlist and parasitics before you add skew at the block's clock pins.
 
 Scan
 ----

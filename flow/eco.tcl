@@ -28,16 +28,20 @@ foreach library $macro_liberty {
   read_liberty -corner slow $library
   read_liberty -corner fast $library
 }
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # Read the routed wires' parasitics at both corners
-# They were extracted in a session of their own (flow/extract.tcl).
+# They were extracted in a session of their own (flow/extract.tcl). They are read ahead of the
+# constraints, because the port budgets count from the register that the SDC finds nearest the
+# mean clock arrival when it is read. Picked without wires, that register came 6.4 ps late at
+# FF, so scan_in[6] read 8.8 ps of hold here before repair against 2.5 ps with the wires read
+# first, and was left at 1.5 ps at sign-off.
 read_spef -corner slow $build_dir/5_2_route.spef
 read_spef -corner fast $build_dir/5_2_route.spef
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
 
 proc report_slack {stage} {
   puts [format "ECO: %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps, %d slew and %d capacitance misses" \

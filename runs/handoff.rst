@@ -1,9 +1,10 @@
 Hand-off views
 ==============
 
-These runs used the final database of the second whole pass (RTL of a23324b, back end of
-474c2cf) without rebuilding it. They wrote the hand-off views, ran the whole sign-off again under
-signoff 1.6d, and extended the own checks.
+These runs started from the final database of the second whole pass (RTL of a23324b, back end
+of 474c2cf). They ran the whole sign-off again under signoff 1.6d, wrote the hand-off views,
+extended the own checks, and then redid the ECO stage once to mend the port budgets that it
+repaired against.
 
 Sign-off under signoff 1.6d
 ---------------------------
@@ -22,12 +23,73 @@ Its figures equal the recorded ones in ``runs/signoff.csv``: setup +5.0 ps at SS
 (u_pass1.well[0] to u_pass1.operand_low[73]), hold +1.5 ps at FF (scan_in[6] to a scan input),
 port skew 30.6 ps on core_clk at SS, IR drop 2.09% on VDD and 2.77% on VSS, 83.5 mW.
 
+ECO with the parasitics read first
+----------------------------------
+
+Sign-off's worst hold path at FF was a scan input, 6 ps below every other endpoint::
+
+   Startpoint: scan_in[6] (input port clocked by core_clk)
+   Endpoint: u_pass2.operand_high[49]$_SDFF_PN0_
+                                 0.0000    0.1778 v input external delay
+                                           0.0015   slack (MET)
+
+The ECO stage had repaired hold to 8 ps at both corners, yet this path was left at 1.5 ps. The
+port budgets count from the register nearest the mean clock arrival, which the constraints pick
+when they are read, and the ECO read its constraints before the routed parasitics. Sessions on the
+routed database before the ECO showed the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session order
+     - reference register (core_clk)
+     - its FF arrival (ps)
+     - scan_in[6] hold (ps)
+   * - constraints, then parasitics (the ECO as it was)
+     - u_pass1.operand_high[43]
+     - 184.1
+     - +8.8
+   * - parasitics, then constraints (as sign-off reads them)
+     - u_pass2.operand_low[22]
+     - 177.7
+     - +2.5
+
+The ECO script now reads the parasitics first. Before repair it then saw hold at -23.2 ps
+instead of -14.8 ps, inserted one more cell (63 new or resized cells, 128 nets routed again)
+and routed clean in 2,841 s at a peak of 37.9 GB. The earlier stages still read their
+constraints before any parasitics, which only moves the port budgets that the ECO repairs last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - before
+     - after
+   * - setup at SS
+     - +5.0 ps
+     - +5.0 ps, same path
+   * - hold at FF
+     - +1.5 ps (scan_in[6])
+     - +7.7 ps (u_pass2.operand_high[86] to u_pass2.g_pair[1].delay[50])
+   * - worst input port hold at FF
+     - +1.5 ps (scan_in[6])
+     - +9.4 ps (scan_in[0]), scan_in[6] at +36.7 ps
+   * - DRC, LVS, routing, IR drop, power
+     - clean, 2.09% and 2.77%, 83.5 mW
+     - unchanged
+
+The whole sign-off run on the new GDS ended in
+``SIGNOFF PASS extractor: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+record``, and ``make checks`` passed on the new database with the same clock, slot, area and scan
+figures (91,324 placed cells).
+
 Views
 -----
 
 ``make views`` wrote each timing model and each mode's constraints in a session of its own, in
-about two minutes at four threads. The models were written from the constraints without their
-input driving cell, so their slack lines differ a little from sign-off's:
+about two minutes at four threads. The figures below are from the views of the final database
+after the ECO. The models were written from the constraints without their input driving cell,
+so their slack lines differ a little from sign-off's:
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +102,7 @@ input driving cell, so their slack lines differ a little from sign-off's:
      - +7.7
    * - ``extractor_fast_func.lib`` (FF)
      - +205.9
-     - +1.3
+     - +1.7
 
 A trial model of the shift mode at SS left ``scan_out[6]`` and seven inputs without any arc,
 because OpenSTA passes no edge through a clock gate whose test enable is held at 1. No shift

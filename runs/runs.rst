@@ -138,3 +138,13 @@ Placement figures use ideal clocks. Area is the standard-cell area, macros exclu
      - 0
      - 11,297
      - `handoff <handoff.rst>`_
+   * - ECO again with the parasitics read before the constraints, views and sign-off
+     - a23324b (RTL), 474c2cf (back end), ECO script of this record's commit
+     - GDS, views, sign-off
+     - +5.0
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 11,297
+     - `handoff <handoff.rst>`_

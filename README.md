@@ -18,20 +18,21 @@ registers are in [doc/interface.rst](doc/interface.rst), the notes for the chip 
 
 ## Status
 
-The design is **signed off**: `signoff run signoff/extractor.toml`, on the routed GDS of the
-second whole pass in both modes (`func` and `shift`) at SS, TT and FF, ended in
+The design is **signed off**: `signoff run signoff/extractor.toml` (version 1.6d), on the routed
+GDS in both modes (`func` and `shift`) at SS, TT and FF, ended in
 `SIGNOFF PASS extractor: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
-record`. The same database passed again, with the same figures, under signoff 1.6d
-([record](runs/handoff.rst)). The pending list is empty. The ASAP7 kit has no antenna rules and no LVS deck, so
+record`. The pending list is empty. The ASAP7 kit has no antenna rules and no LVS deck, so
 signoff's LVS traces the GDS's metal to the cells' pins and extracts no devices, and the SRAM
 power and timing views are typical only, so power, IR drop and the paths through the macros
 are estimates.
 
-Each run is recorded in [runs/](runs/runs.rst). The figures below come from the second whole
-pass ([record](runs/second_pass.rst)): RTL of commit a23324b, back end of commit 474c2cf, and
-the sign-off configuration of commit 116675b. The hand-off views (`make views`) and the own
-checks (`make checks`, with the views and trunk checks) were run on that final database at
-commit ecd5322 and later, and all pass.
+Each run is recorded in [runs/](runs/runs.rst). The figures below come from the last run
+([record](runs/handoff.rst)): RTL of commit a23324b, the second whole pass's stages up to
+detailed routing (commit 474c2cf, [record](runs/second_pass.rst)), and the ECO stage, hand-off
+views and own checks of the commit that added that record. The ECO stage was redone there
+because it had repaired the port paths against budgets picked before the parasitics were read,
+which left scan_in[6] at 1.5 ps of hold. The own checks (`make checks`) all pass on the final
+database.
 
 Open items, none of which signoff judges:
 
@@ -43,6 +44,9 @@ Open items, none of which signoff judges:
 - No timing model of the shift mode is handed over, because OpenSTA leaves the gated registers
   untimed while scan_en holds the clock gates open.
 - The ECO stage's detailed route reworks the whole layout, about 50 minutes and 37 GB a round.
+- The placement, clock-tree and global-route stages still read their constraints before any
+  parasitics, so their port budgets count from a register picked without wires. The ECO stage,
+  which repairs last, reads the routed parasitics first.
 - The core_clk trunk runs north on M7 and east on M6 (99.5% of its wire), as the resistance-aware
   layer assignment put it. The trunk check measures this, but no route guide forces it.
 
@@ -58,16 +62,16 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 | target (specification) | measured | run |
 |---|---|---|
 | four pixels accepted every cycle, no input stall | 4.0 pixels a cycle, 0 stall cycles over three back-to-back frames | sign-off goals, workload run |
-| core_clk 960 ps, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | +5.0 ps (u_pass1.well[0] to u_pass1.operand_low[73]), extracted | [second pass](runs/second_pass.rst) |
-| fabric_clk 2.5 ns asynchronous, scan shift 100 MHz | met in both modes at SS, TT and FF | [second pass](runs/second_pass.rst) |
-| hold at FF, 8 ps uncertainty | +1.5 ps (scan_in[6] to a scan input), both modes | [second pass](runs/second_pass.rst) |
-| insertion delay ≤ 350 ps, skew ≤ 80 ps | 321.8 ps and 57.6 ps at SS, 223.8 ps and 43.9 ps at FF, over 8,197 clock pins in both modes | [second pass](runs/second_pass.rst), [hand-off](runs/handoff.rst), `make checks` |
-| 2:1 outline at 53% starting utilization | core 307.152 × 153.360 µm (2.003), die 311.472 × 157.680 µm, 52.99% | [second pass](runs/second_pass.rst) |
-| SLVT ≤ 25% of cells | 8.78% of 91,323 placed cells | [second pass](runs/second_pass.rst), `make checks` |
-| signals through M7, M8 and M9 for power | signals M2 to M7, none above; grid on M1, M2, M5 to M9 | [second pass](runs/second_pass.rst) |
-| sliced registers ≤ 2 µm from their slots | 1,536 registers, 0.000 µm after routing | [second pass](runs/second_pass.rst), `make checks` |
-| static IR drop ≤ 3% | VDD 2.09%, VSS 2.77% (estimate: typical-only SRAM models) | [second pass](runs/second_pass.rst) |
-| cells (planned 50,000, ceiling 100,000) | 82,447 synthesized, 91,323 placed with the tree, repair and taps | [second pass](runs/second_pass.rst) |
+| core_clk 960 ps, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | +5.0 ps (u_pass1.well[0] to u_pass1.operand_low[73]), extracted | [hand-off](runs/handoff.rst) |
+| fabric_clk 2.5 ns asynchronous, scan shift 100 MHz | met in both modes at SS, TT and FF | [hand-off](runs/handoff.rst) |
+| hold at FF, 8 ps uncertainty | +7.7 ps (u_pass2.operand_high[86] to a scan input), both modes; +9.4 ps at the worst input port | [hand-off](runs/handoff.rst) |
+| insertion delay ≤ 350 ps, skew ≤ 80 ps | 321.8 ps and 57.6 ps at SS, 223.8 ps and 43.9 ps at FF, over 8,197 clock pins in both modes | [hand-off](runs/handoff.rst), `make checks` |
+| 2:1 outline at 53% starting utilization | core 307.152 × 153.360 µm (2.003), die 311.472 × 157.680 µm, 52.99% | [hand-off](runs/handoff.rst) |
+| SLVT ≤ 25% of cells | 8.78% of 91,324 placed cells | [hand-off](runs/handoff.rst), `make checks` |
+| signals through M7, M8 and M9 for power | signals M2 to M7, none above; grid on M1, M2, M5 to M9 | [hand-off](runs/handoff.rst) |
+| sliced registers ≤ 2 µm from their slots | 1,536 registers, 0.000 µm after routing | [hand-off](runs/handoff.rst), `make checks` |
+| static IR drop ≤ 3% | VDD 2.09%, VSS 2.77% (estimate: typical-only SRAM models) | [hand-off](runs/handoff.rst) |
+| cells (planned 50,000, ceiling 100,000) | 82,447 synthesized, 91,324 placed with the tree, repair and taps | [hand-off](runs/handoff.rst) |
 | coverage ≥ 90% of lines and branches | 99.66% and 99.54% | sign-off coverage |
 | mutants ≥ 26 of 30 and 14 of 20 | 26 of 30 and 20 of 20 | sign-off mutants |
 
