@@ -129,7 +129,7 @@ Placement figures use ideal clocks. Area is the standard-cell area, macros exclu
      - 11,297
      - `second pass <second_pass.rst>`_
    * - hand-off views and sign-off under signoff 1.6d, on the second pass's database
-     - a23324b (RTL), 474c2cf (back end), views of this record's commit
+     - a23324b (RTL), 474c2cf (back end), views of ecd5322
      - views, sign-off
      - +5.0
      - 0
@@ -139,7 +139,7 @@ Placement figures use ideal clocks. Area is the standard-cell area, macros exclu
      - 11,297
      - `handoff <handoff.rst>`_
    * - ECO again with the parasitics read before the constraints, views and sign-off
-     - a23324b (RTL), 474c2cf (back end), ECO script of this record's commit
+     - a23324b (RTL), 474c2cf (back end), a2651c6 (ECO)
      - GDS, views, sign-off
      - +5.0
      - 0

@@ -29,7 +29,7 @@ are estimates.
 Each run is recorded in [runs/](runs/runs.rst). The figures below come from the last run
 ([record](runs/handoff.rst)): RTL of commit a23324b, the second whole pass's stages up to
 detailed routing (commit 474c2cf, [record](runs/second_pass.rst)), and the ECO stage, hand-off
-views and own checks of the commit that added that record. The ECO stage was redone there
+views and own checks of commit a2651c6. The ECO stage was redone there
 because it had repaired the port paths against budgets picked before the parasitics were read,
 which left scan_in[6] at 1.5 ps of hold. The own checks (`make checks`) all pass on the final
 database.
