@@ -198,7 +198,7 @@ gds: $(BUILD)/6_final.gds
 # Each model and each mode's constraints are written in a session of their own, since a
 # session with both corners loaded gives the fast model the slow clock latency.
 VIEWS := build/views
-VIEW_MODELS := $(VIEWS)/extractor_slow_func.lib $(VIEWS)/extractor_fast_func.lib
+VIEW_MODELS := $(foreach mode,func shift,$(VIEWS)/extractor_slow_$(mode).lib $(VIEWS)/extractor_fast_$(mode).lib)
 VIEW_SDCS := $(VIEWS)/extractor_func.sdc $(VIEWS)/extractor_shift.sdc
 VIEW_FILES := $(VIEWS)/extractor.lef $(VIEW_MODELS) $(VIEW_SDCS) $(VIEWS)/extractor.v \
 	$(VIEWS)/extractor.gds $(VIEWS)/extractor.spef $(VIEWS)/slice.tcl $(VIEWS)/slots.tsv
@@ -215,6 +215,9 @@ $(VIEWS)/extractor.lef: $(VIEWS)/views.stamp
 
 $(VIEWS)/extractor_%_func.lib: $(VIEWS)/views.stamp
 	$(call VIEW_RUN,VIEW=liberty VIEW_CORNER=$* VIEW_MODE=func)
+
+$(VIEWS)/extractor_%_shift.lib: $(VIEWS)/views.stamp
+	$(call VIEW_RUN,VIEW=liberty VIEW_CORNER=$* VIEW_MODE=shift)
 
 $(VIEWS)/extractor_%.sdc: $(VIEWS)/views.stamp
 	$(call VIEW_RUN,VIEW=sdc VIEW_MODE=$*)
@@ -247,8 +250,8 @@ check-views: $(VIEW_FILES)
 		> $(LOGS)/check_views_read.log 2>&1 || { tail -5 $(LOGS)/check_views_read.log; exit 1; }
 	@grep "^CHECK " $(LOGS)/check_views_read.log
 	@$(PYTHON) flow/checks/check_views.py --def $(BUILD)/6_final.def --lef $(VIEWS)/extractor.lef \
-		--netlist $(VIEWS)/extractor.v --sdc $(VIEWS)/extractor_func.sdc --config signoff/extractor.toml \
-		--liberty $(VIEW_MODELS) > $(LOGS)/check_views.log 2>&1; status=$$?; \
+		--netlist $(VIEWS)/extractor.v --config signoff/extractor.toml \
+		$(foreach model,$(VIEW_MODELS),--model $(model) $(model:.lib=_model.sdc)) > $(LOGS)/check_views.log 2>&1; status=$$?; \
 		grep -E "^(FAIL|CHECK) " $(LOGS)/check_views.log; exit $$status
 
 # Own checks of targets that signoff does not measure

@@ -33,6 +33,9 @@ Views
    * - ``extractor_slow_func.lib``, ``extractor_fast_func.lib``
      - timing models of the functional mode at SS (0.63 V, 100 C) and FF, each written in a
        session with only its own corner loaded
+   * - ``extractor_slow_shift.lib``, ``extractor_fast_shift.lib``
+     - timing models of the scan shift mode at SS and FF, written the same way with
+       ``scan_en`` left free (see Scan)
    * - ``extractor_func.sdc``, ``extractor_shift.sdc``
      - the block's constraints of each mode as the layout resolves them, for flat timing with the
        netlist and parasitics
@@ -80,7 +83,8 @@ The models were written from the constraints without their driving cell (BUFx2_A
 every input). A driving cell on the clock ports would otherwise be counted into every arc, and
 the top's real drivers would be counted twice. The reset ports have setup arcs only, since each
 ends at a two-edge synchronizer in its own domain and has no hold check. ``scan_en`` and
-``test_mode`` have no arcs in the functional models, because the mode holds them at 0.
+``test_mode`` have no arcs in the functional models, because the mode holds them at 0, and
+``test_mode`` has none in the shift models.
 
 At FF the narrowest hold margin at an input port is 9.4 ps (``scan_in[0]``) and 11.4 ps on
 AHB-Lite, against a BUFx2 driver with no minimum input delay, and 7.7 ps inside the block. The
@@ -102,10 +106,29 @@ Scan
 
 The chains are stitched by location, shift at 100 MHz, and invert, because the scan flops have only
 a QN output. ``scan_en`` selects shift and enables every clock gate. ``test_mode`` is read by no
-logic. No shift-mode timing model is handed over. OpenSTA passes no edge through a clock gate
-whose test enable is held at 1, so a model of that mode would leave the gated registers out. Time
-the top's scan paths to the block against the budgets in ``extractor_shift.sdc`` (3,000 ps each
-way at 10 ns) instead.
+logic.
+
+The shift models are written from ``extractor_shift.sdc`` with ``scan_en`` left free. OpenSTA
+passes no edge through a clock gate whose test enable is held at 1, so with ``scan_en`` held the
+gated registers and ``scan_en`` itself would have no arcs. With it free, every clock gate passes
+the clock as it does in shift, and ``scan_en`` gets setup and hold arcs against both clocks. Hold
+``scan_en`` at 1 by case analysis at the top in shift. The shift models differ from the
+functional ones only in those four arcs.
+
+.. table:: ``scan_en`` arcs in the shift models (rise, ps)
+
+   ==============  =========  ========  =========  ========
+   related clock   SS setup   SS hold   FF setup   FF hold
+   ==============  =========  ========  =========  ========
+   ``core_clk``    256        157       134        116
+   ``fabric_clk``  224        -128      156        -91
+   ==============  =========  ========  =========  ========
+
+The hold arcs against ``core_clk`` are positive because the enable's buffer tree is shorter than
+the clock tree. Launch ``scan_en`` from the tester side late enough, or time it as a static
+signal at the top. The shift model's session reports a setup slack of -2,633 ps at SS from
+``scan_en`` to the AHB slave's registers. That path is held constant in shift and exists only
+because the enable is free in the model, and it does not enter the arcs.
 
 Power
 -----

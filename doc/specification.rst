@@ -590,6 +590,9 @@ clock pin. Hold at the SRAM inputs (50 ps at every corner in the kit's model) is
 cells between the write column and the pins, never by skewing the macro clock. SLVT cells are at
 most 25% of all cells, and LVT is the default.
 
+The built trunk has three BUFx16f SLVT root buffers instead of four stages, and the routed
+tree measured 321.8 ps of insertion delay and 57.6 ps of skew at SS in the hand-off run.
+
 
 Verification plan
 =================
@@ -770,8 +773,8 @@ cases.
      - at least 90% of the core_clk trunk's wire on M6 and M7, and 90% of its vertical wire on M7
    * - ``flow/checks/check_views.py``, ``flow/checks/read_views.tcl``
      - the hand-off abstract, netlist and timing models against the final DEF: size, pins,
-       shapes, directions, blockage and the arcs of every timed port, and both views read back
-       by OpenROAD
+       shapes, directions, blockage and the arcs of every port that the model's own constraints
+       time, and the abstract and all four models read back by OpenROAD
    * - ``tests/scan_shift.tcl``
      - a pattern shifted through every chain of the netlist arrives intact at its scan_out
    * - ``tests/reset_four_state.tcl``

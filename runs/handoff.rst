@@ -105,8 +105,28 @@ so their slack lines differ a little from sign-off's:
      - +1.7
 
 A trial model of the shift mode at SS left ``scan_out[6]`` and seven inputs without any arc,
-because OpenSTA passes no edge through a clock gate whose test enable is held at 1. No shift
-model is handed over, and the integration notes say how to time scan at the top instead.
+because OpenSTA passes no edge through a clock gate whose test enable is held at 1. The views
+script now writes the shift models with ``scan_en`` left free, so that every clock gate passes
+the clock as in shift. On the same final database (``make views`` at two threads, about ten
+minutes for all seven sessions) they read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - setup WNS (ps)
+     - hold WNS (ps)
+   * - ``extractor_slow_shift.lib`` (SS)
+     - -2,633.0
+     - +7.7
+   * - ``extractor_fast_shift.lib`` (FF)
+     - -2,450.4
+     - +1.7
+
+The setup figure is the path from the freed ``scan_en`` to the AHB slave's registers under the
+core-to-fabric crossing bound, which cannot occur in shift, where ``scan_en`` is constant. The
+shift models equal the functional ones except for the four arcs of ``scan_en``, and the views
+check passed on all four models, each against the constraints that it was written from.
 
 The first abstract marked both clock pins as USE SIGNAL, and its blockages end at the block's last
 shape (156.995 um) rather than at the die's north edge (157.680 um). The views script now marks
@@ -122,8 +142,8 @@ Own checks
    * - check
      - result
    * - views (``make check-views``)
-     - both models and the abstract read back by OpenROAD. 266 signal pins in the DEF, LEF,
-       netlist and both models, every shape equal, every timed port with its arcs
+     - both functional models and the abstract read back by OpenROAD. 266 signal pins in the
+       DEF, LEF, netlist and both models, every shape equal, every timed port with its arcs
    * - trunk (``make check-trunk``)
      - 197.5 um of core_clk trunk, 99.5% on M6 and M7, 99.5% of its 62.7 um vertical run on M7
    * - clock, shift mode

@@ -231,9 +231,9 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--sdc", required=True)
     parser.add_argument("--config", required=True)
-    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--model", nargs=2, action="append", required=True, metavar=("LIBERTY", "SDC"),
+                        help="a timing model and the constraints that it was written from")
     parser.add_argument("--blocked-layers", default="M1 M2 M3 M4 M5 M6 M7")
     options = parser.parse_args()
 
@@ -280,13 +280,13 @@ def main():
     judge("netlist_ports", not missing and not extra and not turned,
           f"{len(ports)} ports, missing {missing[:5]}, not in the layout {extra[:5]}, direction {turned[:5]}")
 
-    # Check each timing model
-    clocks, held, unread, no_hold = constrained_ports(options.sdc, options.config)
-    print(f"Views: clocks {sorted(clocks)}, held {sorted(held)}, {len(unread)} unread inputs, "
-          f"no hold from {sorted(no_hold)}")
-    for path in options.liberty:
+    # Check each timing model against its own constraints
+    for path, sdc_path in options.model:
+        clocks, held, unread, no_hold = constrained_ports(sdc_path, options.config)
         library, model = liberty_pins(path, options.design)
         print(f"Views: model {path}, library {library}, {len(model)} pins")
+        print(f"Views: constraints {sdc_path}, clocks {sorted(clocks)}, held {sorted(held)}, "
+              f"{len(unread)} unread inputs, no hold from {sorted(no_hold)}")
         signal_pins = {name: pin for name, pin in model.items() if name not in supplies}
         missing = sorted(set(signals) - set(signal_pins))
         extra = sorted(set(signal_pins) - set(signals))

@@ -112,15 +112,22 @@ for check in "$@"; do
     views)
       views=${VIEWS_DIR:-build/views}
       layout=${VIEWS_DEF:-build/flow/6_final.def}
-      arguments="--def $layout --netlist $views/extractor.v --sdc $views/extractor_func.sdc --config signoff/extractor.toml"
+      arguments="--def $layout --netlist $views/extractor.v --config signoff/extractor.toml"
       run_check "views in $views" "$bad_dir/views_good.log" pass \
-        "python3 flow/checks/check_views.py $arguments --lef $views/extractor.lef --liberty $views/extractor_slow_func.lib"
+        "python3 flow/checks/check_views.py $arguments --lef $views/extractor.lef \
+          --model $views/extractor_slow_func.lib $views/extractor_slow_func_model.sdc \
+          --model $views/extractor_slow_shift.lib $views/extractor_slow_shift_model.sdc"
       make_input views "$bad_dir/views_input.log" python3 tests/checks/damage_views.py \
         "$views/extractor.lef" "$views/extractor_slow_func.lib" "$bad_dir/views.lef" "$bad_dir/views.lib" || continue
       run_check "views with a pin dropped, a pin moved and an output without arcs" "$bad_dir/views.log" fail \
-        "python3 flow/checks/check_views.py $arguments --lef $bad_dir/views.lef --liberty $bad_dir/views.lib" \
+        "python3 flow/checks/check_views.py $arguments --lef $bad_dir/views.lef \
+          --model $bad_dir/views.lib $views/extractor_slow_func_model.sdc" \
         "^FAIL lef_pins: .*missing \['intensity_tvalid'\]" "^FAIL lef_shapes: 1 pins .*pixel_tvalid" \
         "^FAIL extractor_slow_func_arcs: 1 pins .*intensity_tlast" "^CHECK views FAIL: "
+      run_check "views with a model whose scan_en has no arcs taken as the shift model" "$bad_dir/views_shift.log" fail \
+        "python3 flow/checks/check_views.py $arguments --lef $views/extractor.lef \
+          --model $views/extractor_slow_func.lib $views/extractor_slow_shift_model.sdc" \
+        "^FAIL extractor_slow_func_arcs: 1 pins .*scan_en" "^CHECK views FAIL: "
       head -n 400 "$views/extractor_slow_func.lib" > "$bad_dir/views_cut.lib"
       run_check "views read back with a model cut short" "$bad_dir/views_read.log" fail \
         "VIEW_LEF=$views/extractor.lef VIEW_LIBERTY=$bad_dir/views_cut.lib $openroad flow/checks/read_views.tcl" \

@@ -41,8 +41,6 @@ Open items, none of which signoff judges:
   no test can catch them at the ports. The argument is in the specification (Testbench runs).
 - The locked sign-off limits do not hold the frozen outline, so signoff does not judge it. The
   own area check fails when the die or core leaves it.
-- No timing model of the shift mode is handed over, because OpenSTA leaves the gated registers
-  untimed while scan_en holds the clock gates open.
 - The ECO stage's detailed route reworks the whole layout, about 50 minutes and 37 GB a round.
 - The placement, clock-tree and global-route stages still read their constraints before any
   parasitics, so their port budgets count from a register picked without wires. The ECO stage,
@@ -87,7 +85,7 @@ ASAP7 platform under `$FLOW_HOME`. `build/` is the build folder.
 | `make ci` | the test command of CI: model tests, sign-off of the design, testbench, coverage and mutants, the flow through placement, the floorplan check, `signoff --early` on the placed database, and the bad-input tests of the own checks |
 | `make place` | synthesis, floorplan, scan-flop swap, slices and placement |
 | `make gds` | every stage to the routed, filled GDS, with the ECO on the routed database (`make eco`) |
-| `make views` | the hand-off views in build/views: GDS, abstract LEF, SS and FF timing models, netlist, SPEF, both modes' constraints, slice script and slots |
+| `make views` | the hand-off views in build/views: GDS, abstract LEF, SS and FF timing models of both modes, netlist, SPEF, both modes' constraints, slice script and slots |
 | `make picture`, `make picture-routed` | the placed and routed pictures in runs/ |
 | `make signoff` | the whole flow, the full `signoff run`, the own checks and their bad-input tests (hours) |
 | `make checks` | the own checks on the final database: clock insertion and skew in both modes, slots, outline and SLVT share, scan shift, four-state reset, the hand-off views and the clock trunk's layers |
@@ -98,4 +96,4 @@ ASAP7 platform under `$FLOW_HOME`. `build/` is the build folder.
 that of detailed routing. A stage reruns when the content of its inputs changes. With
 `NUM_CORES=8`, `make gds` took about 3.2 hours, most of it in the two detailed routes, with a
 peak of 37 GB in the ECO stage; the whole `signoff run` took another 44 to 48 minutes at `-j 8`,
-and `make views` two minutes.
+and `make views` about ten minutes at two threads (seven sessions, each reading the final database).
