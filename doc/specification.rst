@@ -562,6 +562,12 @@ M6's (0.38 ohm/sq). The cell rows add about 7 mV at three times the average powe
 macros set the worst drop. If the sign-off run reports more, the first lever is a finer M5 pitch
 over the macros, which divides the largest term by the same factor.
 
+The routed block read 13.2 mV on VDD and 17.5 mV on VSS at the east estimate macro, more than the
+estimate, because the core grid's M7 straps (21.6 um pitch) miss that macro and its current leaves
+sideways on M6. M7 straps over every macro in the SRAM grid cut the macros' own drop on the
+floorplan from 8.2 to 3.1 mV on VSS (run records, power grid probe). They are the first change
+for the next full pass.
+
 Clock tree
 ----------
 

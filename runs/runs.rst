@@ -148,3 +148,13 @@ Placement figures use ideal clocks. Area is the standard-cell area, macros exclu
      - 0
      - 11,297
      - `handoff <handoff.rst>`_
+   * - power grid probe: M7 straps over the macros, floorplan only
+     - 5fb84ad (flow unchanged, three lines in a scratch copy)
+     - floorplan, static drop
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `grid probe <grid_probe.rst>`_

@@ -45,6 +45,10 @@ Open items, none of which signoff judges:
 - The placement, clock-tree and global-route stages still read their constraints before any
   parasitics, so their port budgets count from a register picked without wires. The ECO stage,
   which repairs last, reads the routed parasitics first.
+- The static drop leaves the chip top 0.91% on VDD and 0.23% on VSS of the 3% limit. The east
+  macro has no M7 strap over it, and a floorplan probe cut the macros' own drop from 8.2 to 3.1 mV
+  on VSS with M7 straps over every macro ([record](runs/grid_probe.rst)). The change needs a full
+  rerun and is not in the flow yet.
 - The core_clk trunk runs north on M7 and east on M6 (99.5% of its wire), as the resistance-aware
   layer assignment put it. The trunk check measures this, but no route guide forces it.
 
