@@ -21,7 +21,7 @@ CONSTRAINTS := constraints/func.sdc /opt/signoff/sdc.tcl
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scanswap slice place image check-floorplan check-floorplan-test \
-	cases bench early ci clean-flow FORCE stitch cts route eco final gds checks check-tests \
+	cases bench early ci ci-steps clean-flow FORCE stitch cts route eco final gds checks check-tests \
 	check-slots check-area check-clock scan-shift scan-shift-test reset-check reset-check-test \
 	model-test function signoff picture picture-routed views check-views check-tests-final check-trunk
 
@@ -340,7 +340,11 @@ function:
 early: $(BUILD)/3_place.odb
 	$(SIGNOFF) run signoff/extractor.toml --early $< -j $(NUM_CORES)
 
-ci: model-test function place check-floorplan early check-tests
+# Run the RTL sign-off beside the flow, which does not read its results
+ci:
+	$(MAKE) --jobs=2 --output-sync=target ci-steps
+
+ci-steps: model-test function place check-floorplan early check-tests
 
 # Every stage to GDS, the whole sign-off run and the own checks
 # Both halves run even when the first fails, and either failure fails the target.

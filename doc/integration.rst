@@ -141,7 +141,7 @@ estimate macro. The limit of 3% per rail is shared with the top, so the top's gr
 most 0.91% on VDD and 0.23% (1.4 mV) on VSS at the block's pins. You must connect every M9
 strap over its length, or give the block more of the limit. The worst drop lies at
 the east macro, which has no M7 strap over it. M7 straps over the macros cut the macros' own drop
-on the floorplan by about 5 mV on each rail, but they are not yet in the routed block.
+on the floorplan by 4 to 5 mV on each rail, but they are not yet in the routed block.
 
 The total power in the workload run was 83.5 mW at SS. Power, drop and the paths through the
 SRAMs are estimates, because the SRAM views are typical only.
