@@ -158,3 +158,13 @@ Placement figures use ideal clocks. Area is the standard-cell area, macros exclu
      - 
      - 
      - `grid probe <grid_probe.rst>`_
+   * - release run: make signoff from a clean checkout
+     - 86160fc
+     - GDS, sign-off, own checks
+     - +5.0
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 11,297
+     - `release <release.rst>`_

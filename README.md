@@ -18,21 +18,22 @@ registers are in [doc/interface.rst](doc/interface.rst), the notes for the chip 
 
 ## Status
 
-The design is **signed off**: `signoff run signoff/extractor.toml` (version 1.6d), on the routed
-GDS in both modes (`func` and `shift`) at SS, TT and FF, ended in
-`SIGNOFF PASS extractor: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
-record`. The pending list is empty. The ASAP7 kit has no antenna rules and no LVS deck, so
-signoff's LVS traces the GDS's metal to the cells' pins and extracts no devices, and the SRAM
-power and timing views are typical only, so power, IR drop and the paths through the macros
-are estimates.
+The design is **signed off**: `make signoff NUM_CORES=8 ROUTE_CORES=12`, run from a clean
+checkout of commit 86160fc with an empty build folder, rebuilt every stage to the routed GDS, and
+`signoff run signoff/extractor.toml` (version 1.6d), in both modes (`func` and `shift`) at SS, TT
+and FF, ended in
+`SIGNOFF PASS extractor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
+The own checks and their bad-input tests passed in the same run. The pending list is empty. The
+ASAP7 kit has no antenna rules and no LVS deck, so signoff's LVS traces the GDS's metal to the
+cells' pins and extracts no devices, and the SRAM power and timing views are typical only, so
+power, IR drop and the paths through the macros are estimates.
 
-Each run is recorded in [runs/](runs/runs.rst). The figures below come from the last run
-([record](runs/handoff.rst)): RTL of commit a23324b, the second whole pass's stages up to
-detailed routing (commit 474c2cf, [record](runs/second_pass.rst)), and the ECO stage, hand-off
-views and own checks of commit a2651c6. The ECO stage was redone there
-because it had repaired the port paths against budgets picked before the parasitics were read,
-which left scan_in[6] at 1.5 ps of hold. The own checks (`make checks`) all pass on the final
-database.
+Each run is recorded in [runs/](runs/runs.rst). The figures below come from that release run
+([record](runs/release.rst)), which reproduced the hand-off run ([record](runs/handoff.rst))
+exactly: 102 of sign-off's 103 figures are equal, and the other is a simulation's run time. The
+shift-mode timing models came later (commit 5fb84ad) and were written and checked on the
+release run's database. Later commits change views, CI and documents only, so the stages that
+`make gds` builds are those of the release run.
 
 Open items, none of which signoff judges:
 
@@ -44,7 +45,8 @@ Open items, none of which signoff judges:
 - The ECO stage's detailed route reworks the whole layout, about 50 minutes and 37 GB a round.
 - The placement, clock-tree and global-route stages still read their constraints before any
   parasitics, so their port budgets count from a register picked without wires. The ECO stage,
-  which repairs last, reads the routed parasitics first.
+  which repairs last, reads the routed parasitics first. The finish stage's own setup line
+  (146.9 ps) is read with no parasitics at all and is not a figure of record.
 - The static drop leaves the chip top 0.91% on VDD and 0.23% on VSS of the 3% limit. The east
   macro has no M7 strap over it, and a floorplan probe cut the macros' own drop from 8.2 to 3.1 mV
   on VSS with M7 straps over every macro ([record](runs/grid_probe.rst)). The change needs a full
@@ -64,16 +66,16 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 | target (specification) | measured | run |
 |---|---|---|
 | four pixels accepted every cycle, no input stall | 4.0 pixels a cycle, 0 stall cycles over three back-to-back frames | sign-off goals, workload run |
-| core_clk 960 ps, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | +5.0 ps (u_pass1.well[0] to u_pass1.operand_low[73]), extracted | [hand-off](runs/handoff.rst) |
-| fabric_clk 2.5 ns asynchronous, scan shift 100 MHz | met in both modes at SS, TT and FF | [hand-off](runs/handoff.rst) |
-| hold at FF, 8 ps uncertainty | +7.7 ps (u_pass2.operand_high[86] to a scan input), both modes; +9.4 ps at the worst input port | [hand-off](runs/handoff.rst) |
-| insertion delay ≤ 350 ps, skew ≤ 80 ps | 321.8 ps and 57.6 ps at SS, 223.8 ps and 43.9 ps at FF, over 8,197 clock pins in both modes | [hand-off](runs/handoff.rst), `make checks` |
-| 2:1 outline at 53% starting utilization | core 307.152 × 153.360 µm (2.003), die 311.472 × 157.680 µm, 52.99% | [hand-off](runs/handoff.rst) |
-| SLVT ≤ 25% of cells | 8.78% of 91,324 placed cells | [hand-off](runs/handoff.rst), `make checks` |
-| signals through M7, M8 and M9 for power | signals M2 to M7, none above; grid on M1, M2, M5 to M9 | [hand-off](runs/handoff.rst) |
-| sliced registers ≤ 2 µm from their slots | 1,536 registers, 0.000 µm after routing | [hand-off](runs/handoff.rst), `make checks` |
-| static IR drop ≤ 3% | VDD 2.09%, VSS 2.77% (estimate: typical-only SRAM models) | [hand-off](runs/handoff.rst) |
-| cells (planned 50,000, ceiling 100,000) | 82,447 synthesized, 91,324 placed with the tree, repair and taps | [hand-off](runs/handoff.rst) |
+| core_clk 960 ps, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | +5.0 ps (u_pass1.well[0] to u_pass1.operand_low[73]), extracted | [release](runs/release.rst) |
+| fabric_clk 2.5 ns asynchronous, scan shift 100 MHz | met in both modes at SS, TT and FF | [release](runs/release.rst) |
+| hold at FF, 8 ps uncertainty | +7.7 ps (u_pass2.operand_high[86] to a scan input), both modes; +9.4 ps at the worst input port | [release](runs/release.rst) |
+| insertion delay ≤ 350 ps, skew ≤ 80 ps | 321.8 ps and 57.6 ps at SS, 223.8 ps and 43.9 ps at FF, over 8,197 clock pins in both modes | [release](runs/release.rst), `make checks` |
+| 2:1 outline at 53% starting utilization | core 307.152 × 153.360 µm (2.003), die 311.472 × 157.680 µm, 52.99% | [release](runs/release.rst) |
+| SLVT ≤ 25% of cells | 8.78% of 91,324 placed cells | [release](runs/release.rst), `make checks` |
+| signals through M7, M8 and M9 for power | signals M2 to M7, none above; grid on M1, M2, M5 to M9 | [release](runs/release.rst) |
+| sliced registers ≤ 2 µm from their slots | 1,536 registers, 0.000 µm after routing | [release](runs/release.rst), `make checks` |
+| static IR drop ≤ 3% | VDD 2.09%, VSS 2.77% (estimate: typical-only SRAM models) | [release](runs/release.rst) |
+| cells (planned 50,000, ceiling 100,000) | 82,447 synthesized, 91,324 placed with the tree, repair and taps | [release](runs/release.rst) |
 | coverage ≥ 90% of lines and branches | 99.66% and 99.54% | sign-off coverage |
 | mutants ≥ 26 of 30 and 14 of 20 | 26 of 30 and 20 of 20 | sign-off mutants |
 
@@ -98,6 +100,7 @@ ASAP7 platform under `$FLOW_HOME`. `build/` is the build folder.
 
 `NUM_CORES` (default 4) sets the thread count of every stage, and `ROUTE_CORES` (default 12)
 that of detailed routing. A stage reruns when the content of its inputs changes. With
-`NUM_CORES=8`, `make gds` took about 3.2 hours, most of it in the two detailed routes, with a
-peak of 37 GB in the ECO stage; the whole `signoff run` took another 44 to 48 minutes at `-j 8`,
-and `make views` about ten minutes at two threads (seven sessions, each reading the final database).
+`NUM_CORES=8`, `make gds` took 2 hours 52 minutes, most of it in the two detailed routes, with a
+peak of 37 GB in the ECO stage; the whole `signoff run` took another 41 minutes at `-j 8`, the own
+checks and their tests 16, and `make views` about ten minutes at two threads (seven sessions, each
+reading the final database).
