@@ -33,11 +33,16 @@ write_verilog -remove_cells [concat $fill_masters $tap_cell] $build_dir/6_final.
 
 # Extract parasitics for the own reports
 # This comes after the database is written, because extraction drops the router's patches.
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
+
+# Time the final layout
+# extract_parasitics does not annotate the timer, so the SPEF is read back. The constraints come
+# after it, so that the port budgets count from a register picked with its wires.
+read_spef $build_dir/6_final.spef
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/final_paths.txt
 puts [format "Finish: setup WNS %.1f ps TNS %.1f ps at the slow corner" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
