@@ -96,14 +96,28 @@ CI
 27 seconds with the RTL sign-off and the flow in two make jobs, while this run's sign-off step
 ran beside it. The CI run before that change had taken 2,231 s without such a neighbour.
 
+Finish stage again, commit 0c439b8
+----------------------------------
+
+The finish stage had printed ``Finish: setup WNS 146.9 ps`` at the slow corner. It read the
+constraints and reported after ``extract_parasitics`` without reading the SPEF back, and
+extraction does not annotate the timer. A session on the final database with the same
+constraints read 146.9 ps without parasitics and 5.0 ps once ``6_final.spef`` was read. The
+finish script now reads the SPEF back and then the constraints, so that the port budgets also
+count from a register picked with its wires.
+
+``make signoff NUM_CORES=8 ROUTE_CORES=12`` of that commit, on this run's build folder, reran
+only the finish and GDS stages, the sign-off run, the views and the own checks::
+
+    Finish: setup WNS 5.0 ps TNS 0.0 ps at the slow corner
+    SIGNOFF PASS extractor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The final DEF and SPEF were again equal to the hand-off run's except for their date lines, and
+sign-off's 103 figures were again equal but for the simulation's run time (2.34 s). The own
+checks, the views check and all bad-input tests passed, and the target ended with exit status 0
+at 05:47, an hour after it started.
+
 Seen and left
 -------------
 
-- The finish stage prints ``Finish: setup WNS 146.9 ps`` at the slow corner. It reads the
-  constraints and reports after ``extract_parasitics`` without reading the SPEF back, so the
-  timer has no parasitics there. A session on the final database with the same constraints read
-  146.9 ps without parasitics and 5.0 ps once ``6_final.spef`` was read. The ECO stage's extracted
-  figure and sign-off's are the figures of record. The line was the same in the hand-off run, and
-  the finish script was left as it is, so that the signed-off database stays the one that this
-  run built. The fix is to read the SPEF back before the report.
 - ``make signoff`` does not pass ``--record``, so this run recorded no figures.

@@ -168,3 +168,13 @@ Placement figures use ideal clocks. Area is the standard-cell area, macros exclu
      - 0
      - 11,297
      - `release <release.rst>`_
+   * - finish stage with the SPEF read back, on the release run's build
+     - 0c439b8
+     - finish, GDS, sign-off, own checks
+     - +5.0
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 11,297
+     - `release <release.rst>`_

@@ -31,9 +31,10 @@ power, IR drop and the paths through the macros are estimates.
 Each run is recorded in [runs/](runs/runs.rst). The figures below come from that release run
 ([record](runs/release.rst)), which reproduced the hand-off run ([record](runs/handoff.rst))
 exactly: 102 of sign-off's 103 figures are equal, and the other is a simulation's run time. The
-shift-mode timing models came later (commit 5fb84ad) and were written and checked on the
-release run's database. Later commits change views, CI and documents only, so the stages that
-`make gds` builds are those of the release run.
+shift-mode timing models came later (commit 5fb84ad). Commit 0c439b8 then changed the finish
+stage's own report, and `make signoff` of that commit on the release run's build folder reran
+the finish and GDS stages, the sign-off run (again SIGNOFF PASS, the same figures), the views and
+the own checks. Later commits change documents only.
 
 Open items, none of which signoff judges:
 
@@ -45,8 +46,7 @@ Open items, none of which signoff judges:
 - The ECO stage's detailed route reworks the whole layout, about 50 minutes and 37 GB a round.
 - The placement, clock-tree and global-route stages still read their constraints before any
   parasitics, so their port budgets count from a register picked without wires. The ECO stage,
-  which repairs last, reads the routed parasitics first. The finish stage's own setup line
-  (146.9 ps) is read with no parasitics at all and is not a figure of record.
+  which repairs last, and the finish stage read the routed parasitics first.
 - The static drop leaves the chip top 0.91% on VDD and 0.23% on VSS of the 3% limit. The east
   macro has no M7 strap over it, and a floorplan probe cut the macros' own drop from 8.2 to 3.1 mV
   on VSS with M7 straps over every macro ([record](runs/grid_probe.rst)). The change needs a full
