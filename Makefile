@@ -134,7 +134,7 @@ $(BUILD)/4_1_cts.odb: $(BUILD)/4_1_cts.stamp
 	$(call run,4_1_cts,$(OPENROAD) flow/cts.tcl)
 
 $(BUILD)/4_cts.stamp: $(BUILD)/4_1_cts.odb FORCE
-	$(call stamp,$@,$< flow/cts_repair.tcl $(SETTINGS) $(CONSTRAINTS),openroad -version)
+	$(call stamp,$@,$< flow/cts_repair.tcl flow/corners.tcl $(SETTINGS) $(CONSTRAINTS),openroad -version)
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp
 	$(call run,4_cts,$(OPENROAD) flow/cts_repair.tcl)
@@ -144,7 +144,7 @@ cts: $(BUILD)/4_cts.odb
 
 # Global routing and repair on its parasitics
 $(BUILD)/5_1_grt.stamp: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,$@,$< flow/grt.tcl $(SETTINGS) $(CONSTRAINTS),openroad -version)
+	$(call stamp,$@,$< flow/grt.tcl flow/corners.tcl $(SETTINGS) $(CONSTRAINTS),openroad -version)
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.stamp
 	$(call run,5_1_grt,$(OPENROAD) flow/grt.tcl)
@@ -171,7 +171,7 @@ $(BUILD)/5_2_route.spef: $(BUILD)/5_2_extract.stamp
 # Repair on the routed database: slew, setup and hold on extracted parasitics, then the
 # touched nets routed again
 $(BUILD)/5_3_eco.stamp: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef FORCE
-	$(call stamp,$@,$(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef flow/eco.tcl $(SETTINGS) $(CONSTRAINTS),openroad -version; echo $(ROUTE_CORES))
+	$(call stamp,$@,$(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef flow/eco.tcl flow/corners.tcl $(SETTINGS) $(CONSTRAINTS),openroad -version; echo $(ROUTE_CORES))
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.stamp
 	$(call run,5_3_eco,env NUM_CORES=$(ROUTE_CORES) $(OPENROAD) flow/eco.tcl)
@@ -208,7 +208,7 @@ VIEW_RUN = @mkdir -p $(VIEWS); echo "Writing $@"; env VIEW_DIR=$(VIEWS) $(1) $(O
 
 $(VIEWS)/views.stamp: $(BUILD)/6_final.odb $(BUILD)/6_final.spef FORCE
 	@mkdir -p $(VIEWS)
-	$(call stamp,$@,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl $(SETTINGS) $(CONSTRAINTS) constraints/shift.sdc,openroad -version)
+	$(call stamp,$@,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl flow/corners.tcl $(SETTINGS) $(CONSTRAINTS) constraints/shift.sdc,openroad -version)
 
 $(VIEWS)/extractor.lef: $(VIEWS)/views.stamp
 	$(call VIEW_RUN,VIEW=lef)

@@ -1,5 +1,6 @@
 # Timing repair after the clock tree
 source flow/settings.tcl
+source flow/corners.tcl
 source $platform_dir/liberty_suppressions.tcl
 set build_dir $::env(BUILD_DIR)
 set report_dir $build_dir/reports
@@ -10,22 +11,7 @@ read_db $build_dir/4_1_cts.odb
 set block [ord::get_db_block]
 
 # Read the slow and fast corners
-# The SRAM views are typical-only, so both corners read the same ones and the constraints
-# derate them.
-proc fast_view {library} {
-  set matches [glob -nocomplain [regsub {_SS_nldm_[0-9]+\.lib(\.gz)?$} $library {_FF_nldm_*}]]
-  if {[llength $matches] != 1} { utl::error FLW 62 "No single fast view for $library." }
-  lindex $matches 0
-}
-define_corners slow fast
-foreach library [concat $slow_liberty $rvt_liberty] {
-  read_liberty -corner slow $library
-  read_liberty -corner fast [fast_view $library]
-}
-foreach library $macro_liberty {
-  read_liberty -corner slow $library
-  read_liberty -corner fast $library
-}
+read_corners
 
 # Read the constraints against the built tree
 # The port budgets follow the mean clock arrival. The scan enable is left free, so that

@@ -4,6 +4,7 @@
 # resized ones are legalized, the wires of every net whose pins changed or moved are removed,
 # and only those nets are routed again, globally and then in detail.
 source flow/settings.tcl
+source flow/corners.tcl
 source $platform_dir/liberty_suppressions.tcl
 set build_dir $::env(BUILD_DIR)
 set report_dir $build_dir/reports
@@ -14,20 +15,7 @@ read_db $build_dir/5_2_route.odb
 set block [ord::get_db_block]
 
 # Read the slow and fast corners
-proc fast_view {library} {
-  set matches [glob -nocomplain [regsub {_SS_nldm_[0-9]+\.lib(\.gz)?$} $library {_FF_nldm_*}]]
-  if {[llength $matches] != 1} { utl::error FLW 65 "No single fast view for $library." }
-  lindex $matches 0
-}
-define_corners slow fast
-foreach library [concat $slow_liberty $rvt_liberty] {
-  read_liberty -corner slow $library
-  read_liberty -corner fast [fast_view $library]
-}
-foreach library $macro_liberty {
-  read_liberty -corner slow $library
-  read_liberty -corner fast $library
-}
+read_corners
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 

@@ -1,5 +1,6 @@
 # Global routing
 source flow/settings.tcl
+source flow/corners.tcl
 source $platform_dir/liberty_suppressions.tcl
 set build_dir $::env(BUILD_DIR)
 set report_dir $build_dir/reports
@@ -10,20 +11,7 @@ read_db $build_dir/4_cts.odb
 set block [ord::get_db_block]
 
 # Read the slow and fast corners
-proc fast_view {library} {
-  set matches [glob -nocomplain [regsub {_SS_nldm_[0-9]+\.lib(\.gz)?$} $library {_FF_nldm_*}]]
-  if {[llength $matches] != 1} { utl::error FLW 63 "No single fast view for $library." }
-  lindex $matches 0
-}
-define_corners slow fast
-foreach library [concat $slow_liberty $rvt_liberty] {
-  read_liberty -corner slow $library
-  read_liberty -corner fast [fast_view $library]
-}
-foreach library $macro_liberty {
-  read_liberty -corner slow $library
-  read_liberty -corner fast $library
-}
+read_corners
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]

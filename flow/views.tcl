@@ -2,6 +2,7 @@
 # Each run writes one view: VIEW is lef, liberty or sdc, VIEW_CORNER is slow or fast, and
 # VIEW_MODE is func or shift.
 source flow/settings.tcl
+source flow/corners.tcl
 source $platform_dir/liberty_suppressions.tcl
 set build_dir $::env(BUILD_DIR)
 set view_dir $::env(VIEW_DIR)
@@ -30,11 +31,6 @@ if {$view eq "lef"} {
 # Read one corner
 # Each corner is read in a session of its own. With two corners loaded, a timing model of
 # the fast corner takes the slow corner's clock latency and hides hold misses at the top.
-proc fast_view {library} {
-  set matches [glob -nocomplain [regsub {_SS_nldm_[0-9]+\.lib(\.gz)?$} $library {_FF_nldm_*}]]
-  if {[llength $matches] != 1} { utl::error FLW 83 "No single fast view for $library." }
-  lindex $matches 0
-}
 foreach library [concat $slow_liberty $rvt_liberty] {
   read_liberty [expr {$corner eq "fast" ? [fast_view $library] : $library}]
 }
