@@ -63,12 +63,12 @@ read to balance the block against the registration block.
    ==============  ============  ============
    clock           SS min, max   FF min, max
    ==============  ============  ============
-   ``core_clk``    228, 292      158, 206
+   ``core_clk``    232, 300      162, 214
    ``fabric_clk``  41, 49        29, 35
    ==============  ============  ============
 
-The own clock check on the final layout measured a core_clk insertion delay of at most 321.8 ps at
-SS and 223.8 ps at FF over every flip-flop and SRAM clock pin, against the cap of 350 ps. That
+The own clock check on the final layout measured a core_clk insertion delay of at most 330.1 ps at
+SS and 231.7 ps at FF over every flip-flop and SRAM clock pin, against the cap of 350 ps. That
 check, not the model, is the figure judged against the cap. The two are computed differently and
 are not expected to agree.
 
@@ -86,8 +86,8 @@ ends at a two-edge synchronizer in its own domain and has no hold check. ``scan_
 ``test_mode`` have no arcs in the functional models, because the mode holds them at 0, and
 ``test_mode`` has none in the shift models.
 
-At FF the narrowest hold margin at an input port is 9.4 ps (``scan_in[0]``) and 11.4 ps on
-AHB-Lite, against a BUFx2 driver with no minimum input delay, and 7.7 ps inside the block. The
+At FF the narrowest hold margin at an input port is 10.1 ps (``scan_in[0]``) and 11.2 ps on
+AHB-Lite, against a BUFx2 driver with no minimum input delay, and 8.0 ps inside the block. The
 top's flat timing can read a block's inner hold a few picoseconds worse than the block alone, so
 time hold flat with the netlist and parasitics before you add skew at the block's clock pins.
 
@@ -120,13 +120,13 @@ functional ones only in those four arcs.
    ==============  =========  ========  =========  ========
    related clock   SS setup   SS hold   FF setup   FF hold
    ==============  =========  ========  =========  ========
-   ``core_clk``    256        157       134        116
-   ``fabric_clk``  224        -128      156        -91
+   ``core_clk``    264        163       125        124
+   ``fabric_clk``  227        -129      158        -92
    ==============  =========  ========  =========  ========
 
 The hold arcs against ``core_clk`` are positive because the enable's buffer tree is shorter than
 the clock tree. Launch ``scan_en`` from the tester side late enough, or time it as a static
-signal at the top. The shift model's session reports a setup slack of -2,633 ps at SS from
+signal at the top. The shift model's session reports a setup slack of -2,639 ps at SS from
 ``scan_en`` to the AHB slave's registers. That path is held constant in shift and exists only
 because the enable is free in the model, and it does not enter the arcs.
 
@@ -136,12 +136,10 @@ Power
 VDD and VSS are the block's supply pins, 1.6 um wide vertical straps on M9 at 21.6 um a net, over
 the full height of the core. M8 and M9 carry only power. The static drop was judged with each
 net fed along all of its M9 pins, at SS with the workload run's activity and 3 mW for each 256x128
-and 5 mW for each 256x256 macro. It read 2.09% on VDD and 2.77% on VSS, both at the east
-estimate macro. The limit of 3% per rail is shared with the top, so the top's grid may add at
-most 0.91% on VDD and 0.23% (1.4 mV) on VSS at the block's pins. You must connect every M9
-strap over its length, or give the block more of the limit. The worst drop lies at
-the east macro, which has no M7 strap over it. M7 straps over the macros cut the macros' own drop
-on the floorplan by 4 to 5 mV on each rail, but they are not yet in the routed block.
+and 5 mW for each 256x256 macro. It read 1.11% on VDD and 1.37% on VSS, both at clock buffers in
+the cell rows. The limit of 3% per rail is shared with the top, so the top's grid may add at
+most 1.89% on VDD and 1.63% (10.3 mV) on VSS at the block's pins. You must connect every M9
+strap over its length, or give the block more of the limit.
 
 The total power in the workload run was 83.5 mW at SS. Power, drop and the paths through the
 SRAMs are estimates, because the SRAM views are typical only.

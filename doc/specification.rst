@@ -526,13 +526,14 @@ layer   use                                        width     pitch a net
 M1, M2  rails under every row                      0.018 um  0.54 um
 M5      straps over the cells and over each macro  0.12 um   5.4 um
 M6      straps over the cells                      0.288 um  5.4 um
-M7      via landings only
+M7      straps over the cells                      0.288 um  21.6 um
+M7      straps over each macro                     0.288 um  5.4 um
 M8      mesh, horizontal                           1.6 um    21.6 um
 M9      mesh, vertical, the block's supply pins    1.6 um    21.6 um
 ======  =========================================  ========  ===========
 
 M5 connects down to the rails and, over the macros, to their supply bars on M4, and up to M8
-through stacked vias that land on M6 and M7. The static drop is judged at SS (0.63 V) against 3%
+through M6 and M7. The static drop is judged at SS (0.63 V) against 3%
 per rail, which is 18.9 mV, with 3 mW for each 256x128 and 5 mW for each 256x256 macro added to
 the kit model's own power. The block is fed over the full length of its M9 pins, so the drop along
 M9 is small, and the worst drop is expected over a 256x256 macro.
@@ -562,11 +563,12 @@ M6's (0.38 ohm/sq). The cell rows add about 7 mV at three times the average powe
 macros set the worst drop. If the sign-off run reports more, the first lever is a finer M5 pitch
 over the macros, which divides the largest term by the same factor.
 
-The routed block read 13.2 mV on VDD and 17.5 mV on VSS at the east estimate macro, more than the
-estimate, because the core grid's M7 straps (21.6 um pitch) miss that macro and its current leaves
-sideways on M6. M7 straps over every macro in the SRAM grid cut the macros' own drop on the
-floorplan from 8.2 to 3.1 mV on VSS (run records, power grid probe). They are the first change
-for the next full pass.
+With M7 straps over the cells only, the routed block read 13.2 mV on VDD and 17.5 mV on VSS at
+the east estimate macro, more than the estimate, because the core grid's M7 straps (21.6 um
+pitch) miss that macro and its current leaves sideways on M6. Each macro therefore has its own M7
+straps at the M5 pitch. The routed block then read 7.0 mV (1.11%) on VDD and 8.6 mV (1.37%) on
+VSS, both at clock buffers in the cell rows (run records, third pass). The straps take 2.7% of
+the M7 routing resource.
 
 Clock tree
 ----------
@@ -597,7 +599,7 @@ cells between the write column and the pins, never by skewing the macro clock. S
 most 25% of all cells, and LVT is the default.
 
 The built trunk has three BUFx16f SLVT root buffers instead of four stages, and the routed
-tree measured 321.8 ps of insertion delay and 57.6 ps of skew at SS in the hand-off run.
+tree measured 330.1 ps of insertion delay and 60.8 ps of skew at SS in the third pass.
 
 
 Verification plan

@@ -72,3 +72,6 @@ measured, because the change needs the whole flow from the floorplan on. The att
 the grid on the final database in place (``pdngen -ripup`` and the grid again) stopped with
 ``[CRITICAL ORD-2008] unknown master term type`` before the analysis, and was not pursued.
 The change is the first one for the next full pass.
+
+The straps went into the flow in the third pass, whose sign-off run read 1.11% on VDD and
+1.37% on VSS (`macro straps <macro_straps.rst>`_).

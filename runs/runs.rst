@@ -178,3 +178,13 @@ Placement figures use ideal clocks. Area is the standard-cell area, macros exclu
      - 0
      - 11,297
      - `release <release.rst>`_
+   * - third pass: M7 straps over the macros, from the floorplan on
+     - 0e2811b
+     - GDS, sign-off, own checks
+     - +2.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 11,301
+     - `macro straps <macro_straps.rst>`_

@@ -18,23 +18,23 @@ registers are in [doc/interface.rst](doc/interface.rst), the notes for the chip 
 
 ## Status
 
-The design is **signed off**: `make signoff NUM_CORES=8 ROUTE_CORES=12`, run from a clean
-checkout of commit 86160fc with an empty build folder, rebuilt every stage to the routed GDS, and
-`signoff run signoff/extractor.toml` (version 1.6d), in both modes (`func` and `shift`) at SS, TT
-and FF, ended in
+The design is **signed off**: `make signoff NUM_CORES=8 ROUTE_CORES=12` of commit 0e2811b
+rebuilt every stage from the floorplan to the routed GDS, and `signoff run
+signoff/extractor.toml` (version 1.6d), in both modes (`func` and `shift`) at SS, TT and FF,
+ended in
 `SIGNOFF PASS extractor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
 The own checks and their bad-input tests passed in the same run. The pending list is empty. The
 ASAP7 kit has no antenna rules and no LVS deck, so signoff's LVS traces the GDS's metal to the
 cells' pins and extracts no devices, and the SRAM power and timing views are typical only, so
 power, IR drop and the paths through the macros are estimates.
 
-Each run is recorded in [runs/](runs/runs.rst). The figures below come from that release run
-([record](runs/release.rst)), which reproduced the hand-off run ([record](runs/handoff.rst))
-exactly: 102 of sign-off's 103 figures are equal, and the other is a simulation's run time. The
-shift-mode timing models came later (commit 5fb84ad). Commit 0c439b8 then changed the finish
-stage's own report, and `make signoff` of that commit on the release run's build folder reran
-the finish and GDS stages, the sign-off run (again SIGNOFF PASS, the same figures), the views and
-the own checks. Later commits change documents only.
+Each run is recorded in [runs/](runs/runs.rst). The figures below come from that run, the third
+pass ([record](runs/macro_straps.rst)), which added M7 straps over the macros and halved the
+static drop. It ran in a copy of the release run's build folder, so synthesis, whose inputs had
+not changed, was not rerun. A fresh clone of that commit synthesizes the same netlist byte for
+byte. The last run from a clean checkout with an empty build folder is the release run of commit
+86160fc ([record](runs/release.rst)), before the straps, which reproduced the hand-off run
+exactly. Later commits change documents only.
 
 Open items, none of which signoff judges:
 
@@ -47,10 +47,11 @@ Open items, none of which signoff judges:
 - The placement, clock-tree and global-route stages still read their constraints before any
   parasitics, so their port budgets count from a register picked without wires. The ECO stage,
   which repairs last, and the finish stage read the routed parasitics first.
-- The static drop leaves the chip top 0.91% on VDD and 0.23% on VSS of the 3% limit. The east
-  macro has no M7 strap over it, and a floorplan probe cut the macros' own drop from 8.2 to 3.1 mV
-  on VSS with M7 straps over every macro ([record](runs/grid_probe.rst)). The change needs a full
-  rerun and is not in the flow yet.
+- `make signoff` of the present flow has not yet been run from a clean checkout. The third
+  pass rebuilt every stage but synthesis.
+- The M7 straps over the macros moved clock wires in the macro band to lower layers. The
+  core_clk insertion at SS rose from 321.8 to 330.1 ps (limit 350 ps), and setup at SS fell from
+  +5.0 to +2.1 ps.
 - The core_clk trunk runs north on M7 and east on M6 (99.5% of its wire), as the resistance-aware
   layer assignment put it. The trunk check measures this, but no route guide forces it.
 
@@ -66,16 +67,16 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 | target (specification) | measured | run |
 |---|---|---|
 | four pixels accepted every cycle, no input stall | 4.0 pixels a cycle, 0 stall cycles over three back-to-back frames | sign-off goals, workload run |
-| core_clk 960 ps, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | +5.0 ps (u_pass1.well[0] to u_pass1.operand_low[73]), extracted | [release](runs/release.rst) |
-| fabric_clk 2.5 ns asynchronous, scan shift 100 MHz | met in both modes at SS, TT and FF | [release](runs/release.rst) |
-| hold at FF, 8 ps uncertainty | +7.7 ps (u_pass2.operand_high[86] to a scan input), both modes; +9.4 ps at the worst input port | [release](runs/release.rst) |
-| insertion delay ≤ 350 ps, skew ≤ 80 ps | 321.8 ps and 57.6 ps at SS, 223.8 ps and 43.9 ps at FF, over 8,197 clock pins in both modes | [release](runs/release.rst), `make checks` |
-| 2:1 outline at 53% starting utilization | core 307.152 × 153.360 µm (2.003), die 311.472 × 157.680 µm, 52.99% | [release](runs/release.rst) |
-| SLVT ≤ 25% of cells | 8.78% of 91,324 placed cells | [release](runs/release.rst), `make checks` |
-| signals through M7, M8 and M9 for power | signals M2 to M7, none above; grid on M1, M2, M5 to M9 | [release](runs/release.rst) |
-| sliced registers ≤ 2 µm from their slots | 1,536 registers, 0.000 µm after routing | [release](runs/release.rst), `make checks` |
-| static IR drop ≤ 3% | VDD 2.09%, VSS 2.77% (estimate: typical-only SRAM models) | [release](runs/release.rst) |
-| cells (planned 50,000, ceiling 100,000) | 82,447 synthesized, 91,324 placed with the tree, repair and taps | [release](runs/release.rst) |
+| core_clk 960 ps, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | +2.1 ps (u_pass1.well[0] to u_pass1.operand_low[73]), extracted | [third pass](runs/macro_straps.rst) |
+| fabric_clk 2.5 ns asynchronous, scan shift 100 MHz | met in both modes at SS, TT and FF | [third pass](runs/macro_straps.rst) |
+| hold at FF, 8 ps uncertainty | +8.0 ps (u_weight_table.active[479] to a scan input), both modes; +10.1 ps at the worst input port | [third pass](runs/macro_straps.rst) |
+| insertion delay ≤ 350 ps, skew ≤ 80 ps | 330.1 ps and 60.8 ps at SS, 231.7 ps and 47.7 ps at FF, over 8,197 clock pins in both modes | [third pass](runs/macro_straps.rst), `make checks` |
+| 2:1 outline at 53% starting utilization | core 307.152 × 153.360 µm (2.003), die 311.472 × 157.680 µm, 52.99% | [third pass](runs/macro_straps.rst) |
+| SLVT ≤ 25% of cells | 8.91% of 91,354 placed cells | [third pass](runs/macro_straps.rst), `make checks` |
+| signals through M7, M8 and M9 for power | signals M2 to M7, none above; grid on M1, M2, M5 to M9 | [third pass](runs/macro_straps.rst) |
+| sliced registers ≤ 2 µm from their slots | 1,536 registers, 0.000 µm after routing | [third pass](runs/macro_straps.rst), `make checks` |
+| static IR drop ≤ 3% | VDD 1.11%, VSS 1.37% (estimate: typical-only SRAM models) | [third pass](runs/macro_straps.rst) |
+| cells (planned 50,000, ceiling 100,000) | 82,447 synthesized, 91,354 placed with the tree, repair and taps | [third pass](runs/macro_straps.rst) |
 | coverage ≥ 90% of lines and branches | 99.66% and 99.54% | sign-off coverage |
 | mutants ≥ 26 of 30 and 14 of 20 | 26 of 30 and 20 of 20 | sign-off mutants |
 
