@@ -162,6 +162,12 @@ Stage times
      - 329
      - 3.2
 
+CI
+--
+
+``.ci/run`` of commit 0e2811b, in a fresh clone with an empty home folder, passed in 1,650 s
+(27.5 minutes), after this run had ended. Its floorplan check passed on the new placement.
+
 Seen and left
 -------------
 
