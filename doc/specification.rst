@@ -7,8 +7,8 @@ intensity per nanowell. It samples every well from a 3x3 pixel window with weigh
 well's subpixel phase, and then removes the crosstalk of the six neighbouring wells with two Jacobi
 passes. The block takes four 12-bit pixels and one well record in every cycle of a 960 ps core
 clock (1.042 GHz), which is the strip's camera rate of 4.17 Gpixel/s, and gives one 32-bit result
-per well. It is built flat in ASAP7 with about 50,000 standard cells and eight SRAM macros, and it
-is one of four instances in the sequencer's image-analysis ASIC.
+per well. It is built flat in ASAP7 with about 91,000 placed standard cells and eight SRAM macros,
+and it is one of four instances in the sequencer's image-analysis ASIC.
 
 This document is the block's specification, floorplan and clocking plan. The ports, stream
 formats and registers, and every outcome at the boundary that a test needs, are given in the
@@ -54,9 +54,10 @@ Sampling
 
 Phases
    PHASES sets the size of the weight table and may be set from 9 to 16 without any change to
-   throughput. Trial synthesis gave 61,670 cells at 16 phases, 56,928 at 12 and 53,567 at 9,
-   about 1,160 cells a phase, so this build uses PHASES = 9, nearest the planned 50,000 cells. A
-   record phase of PHASES or more counts one record error and is weighted as phase 0.
+   throughput. The reference model refuses a value outside that range, and the testbench fails
+   when STATUS reports one. This build uses PHASES = 9, the smallest allowed, because every
+   further phase only adds cells (see Size). A record phase of PHASES or more counts one record
+   error and is weighted as phase 0.
 
 Jacobi passes
    Each pass forms T = Σ c_n·x_n over the neighbours that count, with c_n in Q0.8, and
@@ -115,6 +116,79 @@ between back-to-back frames, so the block sustains one well a cycle.
 Each pass is at most nine cycles deep from the read of its record word to the write-back of the
 estimate word that it completes. The passes share the estimate buffer at a fixed offset, so deeper
 pipelining cannot absorb wire delay, and timing must be met by placement.
+
+
+Size
+====
+
+At PHASES = 9 the block synthesizes to 82,447 standard cells, 8,275 of them flip-flops. The
+timing repair, the clock tree and the hold repair bring the routed block to 91,354 cells, with
+5,192 tap cells besides (run records, third pass).
+
+Only the weight table grows with the phase count. Each phase adds nine 10-bit weights to the
+staging and the active table (180 flip-flops), their write decode, and one more input to the
+read-back and the phase-selection multiplexers. Every other unit is fixed, so the block
+synthesizes to 71,116 + 1,259 x PHASES cells, about 91,300 at 16 phases.
+
+.. list-table:: Synthesized cells by unit
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - unit
+     - fixed
+     - per phase
+   * - ``u_pass1`` (``jacobi_pass``)
+     - 23,848
+     -
+   * - ``u_pass2`` (``jacobi_pass``)
+     - 23,239
+     -
+   * - ``sampler``
+     - 12,249
+     -
+   * - ``weight_table``
+     - 760
+     - 1,259
+   * - ``register_bridge``
+     - 2,380
+     -
+   * - ``estimate_buffer``
+     - 2,109
+     -
+   * - ``record_buffer``
+     - 1,977
+     -
+   * - ``pixel_line_buffer``
+     - 1,755
+     -
+   * - ``record_input``
+     - 683
+     -
+   * - ``pixel_input``
+     - 579
+     -
+   * - ``line_scheduler``
+     - 576
+     -
+   * - ``output_stream``
+     - 490
+     -
+   * - ``ahb_slave``
+     - 308
+     -
+   * - port logic and the core reset synchronizer
+     - 163
+     -
+   * - total
+     - 71,116
+     - 1,259
+
+The two passes take 57% of the cells and the sampler another 15%. The counts come from the flat
+netlist. Each cell is counted in the unit whose flip-flops, macro pins or output ports it feeds,
+and a cell that feeds several units is shared evenly between them. The phase selection is counted
+in the weight table, although the sampler registers its output. The per-phase figure is the
+weight table's growth from 9 to 12 phases, over which the other units together changed by less
+than 0.3% (run records, planned size).
 
 
 Timeline
@@ -446,7 +520,7 @@ item                                                                            
 ===================================================================================  ==========
 five 256x128 macros (16.72 x 84.0 um)                                                7,022 um²
 three 256x256 macros (33.25 x 84.0 um)                                               8,379 um²
-synthesized cell area (82,447 cells at PHASES = 9, frozen RTL)                       9,560 um²
+synthesized cell area (PHASES = 9, frozen RTL)                                       9,560 um²
 core area at 53%                                                                     47,105 um²
 core height, 71 steps of 2.16 um                                                     153.36 um
 core width                                                                           307.15 um

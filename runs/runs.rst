@@ -188,3 +188,13 @@ Placement figures use ideal clocks. Area is the standard-cell area, macros exclu
      - 0
      - 11,301
      - `macro straps <macro_straps.rst>`_
+   * - planned size: synthesis at 9, 10 and 12 phases, split by unit
+     - 8cdbeba (10 and 12 phases in a copy of the RTL)
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9,560.5 (9 phases)
+     - `planned size <planned_size.rst>`_

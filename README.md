@@ -4,10 +4,11 @@ LESCAR-CIE is the cluster intensity extractor with neighbour deconvolution: one 
 sequencer's image-analysis ASIC, built flat in ASAP7 at 960 ps (1.042 GHz). It takes a
 2,048-pixel strip of one color channel, four 12-bit pixels and one well record every cycle,
 samples each nanowell from a 3x3 window with phase-dependent weights, removes the crosstalk of
-its six neighbours with two Jacobi passes, and gives one 32-bit intensity per well. It holds
-82,447 synthesized cells and eight SRAM macros (two pixel line buffers, three record and
-three estimate buffers). The design goes from SystemVerilog through our own Yosys and OpenROAD
-Tcl flow to GDS.
+its six neighbours with two Jacobi passes, and gives one 32-bit intensity per well. At its
+smallest phase count, PHASES = 9, it holds 82,447 synthesized cells
+([planned size](runs/planned_size.rst)) and eight SRAM macros (two pixel line buffers, three
+record and three estimate buffers). The design goes from SystemVerilog through our own Yosys
+and OpenROAD Tcl flow to GDS.
 
 ![Routed extractor: the macro band in the north, the sliced register columns in green](runs/routed.png)
 
@@ -57,10 +58,10 @@ Open items, none of which signoff judges:
 
 ## RTL freeze
 
-The RTL is frozen at commit a23324b. Its synthesized area is 24,695.8 µm² (9,560.5 µm² of
-82,447 cells and 15,401.4 µm² of macros). At 53% starting utilization and 2:1 this gives a
-core of 307.152 × 153.360 µm (ratio 2.003) in a die of 311.472 × 157.680 µm, at 52.99%. A
-later RTL change needs a reason from a report, a review finding or a failing test.
+The RTL is frozen at commit a23324b. Its synthesized cells take 9,560.5 µm² and the macros'
+outlines 15,401.4 µm². At 53% starting utilization and 2:1 this gives a core of
+307.152 × 153.360 µm (ratio 2.003) in a die of 311.472 × 157.680 µm, at 52.99%. A later RTL
+change needs a reason from a report, a review finding or a failing test.
 
 ## Targets and measured results
 
@@ -76,7 +77,7 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 | signals through M7, M8 and M9 for power | signals M2 to M7, none above; grid on M1, M2, M5 to M9 | [third pass](runs/macro_straps.rst) |
 | sliced registers ≤ 2 µm from their slots | 1,536 registers, 0.000 µm after routing | [third pass](runs/macro_straps.rst), `make checks` |
 | static IR drop ≤ 3% | VDD 1.11%, VSS 1.37% (estimate: typical-only SRAM models) | [third pass](runs/macro_straps.rst) |
-| cells (planned 50,000, ceiling 100,000) | 82,447 synthesized, 91,354 placed with the tree, repair and taps | [third pass](runs/macro_straps.rst) |
+| cells (planned 71,116 + 1,259 a phase synthesized, ceiling 100,000) | 82,447 synthesized at PHASES = 9, 91,354 placed with the clock tree and repair, and 5,192 tap cells besides | [planned size](runs/planned_size.rst) (synthesized), [third pass](runs/macro_straps.rst) (placed) |
 | coverage ≥ 90% of lines and branches | 99.66% and 99.54% | sign-off coverage |
 | mutants ≥ 26 of 30 and 14 of 20 | 26 of 30 and 20 of 20 | sign-off mutants |
 
