@@ -74,9 +74,10 @@ exactly to the flat count.
 As a check, the same synthesis script was run with the hierarchy kept (no ``-flatten`` and no
 final ``flatten``) and a ``stat -top extractor`` per module. Its units add up to 91,047 cells at 9
 phases and 95,745 at 12, 10.4% and 11.3% more than the flat netlist, with the same 8,275
-flip-flops at 9 phases. The passes agree with the flat split within 1% and 3%, but the smaller
-units are 23% to 60% larger on their own, because ABC maps each unit's ports against the
-script's driving cell and 4 fF load (for example the 648 outputs of the record columns). With the
+flip-flops at 9 phases. The passes agree with the flat split within 1.4% and 2.9%. The sampler
+and the weight table are 14% larger on their own and the smaller units 23% to 60%, because ABC
+maps each unit's ports against the script's driving cell and 4 fF load (for example the 648
+outputs of the record columns). With the
 hierarchy kept, only the weight table changed with the phase count (13,819 to 18,558 cells, 1,580
 a phase), apart from the register bridge (−34) and the record input (−7).
 
