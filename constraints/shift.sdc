@@ -10,10 +10,19 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Mode
-# Hold scan shift on and the test mode active, which keeps the reset synchronizers released.
-# OpenSTA passes no edge through a clock gate whose SE is held high, so it leaves the gated
-# registers untimed in this mode.
-set_case_analysis 1 [get_ports scan_en]
+# Hold shift at the scan flops' SE pins and leave the scan_en port free. OpenSTA passes no
+# clock edge through a clock gate whose SE is held at 1, so a case on the port would leave
+# every gated register unclocked. The gates' SE pins see scan_en as a timed input instead, and
+# pass the clock as they do on the tester. The netlist before scan insertion has no scan flops
+# and gets no case here.
+set scan_enables {}
+foreach flop [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+  lappend scan_enables [get_pins [get_full_name $flop]/SE]
+}
+if {[llength $scan_enables]} { set_case_analysis 1 $scan_enables }
+
+# Hold test_mode as the tester does. No logic reads it, and the reset pins are held released
+# by the tester in shift and capture.
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads

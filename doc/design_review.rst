@@ -8,7 +8,8 @@ floorplan, and the timing, clock and power budgets at the slow corner. Every fau
 with a failing case, and the fix stated in the table is part of the specification. DR-1 to DR-17
 come from the first review of the architecture, and DR-18 to DR-21 from a second review of the
 architecture with those fixes in place. DR-22 came from the netlist simulations of the first
-whole sign-off run. Every serious finding names the testbench run or flow run
+whole sign-off run, and DR-23 from a reading of the shift-mode constraints against the signed-off
+layout. Every serious finding names the testbench run or flow run
 that covers it, and the runs are described in the extractor specification, section Verification
 plan.
 
@@ -174,3 +175,14 @@ plan.
        access sees the synchronized input high by its second edge, so DR-5 still holds.
      - both_resets run from a random start (+verilator+rand+reset+2); netlist simulations from
        three random starts and all ones; port checker
+   * - DR-23
+     - The shift mode held ``scan_en`` at 1 at the port. OpenSTA passes no clock edge through a
+       clock gate whose SE pin is held at 1, so the 7,155 scan flops behind clock gates got no
+       clock edge, 7,234 of the 8,263 scan flops had no shift-mode check at their scan input,
+       and the shift models had to be written with ``scan_en`` free.
+     - serious
+     - The shift constraints hold the scan flops' SE pins at 1 and leave the port free, so every
+       clock gate passes the clock as on the tester. The clock check counts the registers that
+       get an edge in each mode and fails below the netlist's count.
+     - clock check in the shift mode (8,275 of 8,275 registers); its bad-input test with
+       ``scan_en`` held at the port

@@ -60,26 +60,15 @@ close $source
 set model_sdc $view_dir/${design_name}_${corner}_${mode}_model.sdc
 set stream [open $model_sdc w]
 set dropped 0
-set freed 0
 foreach line [split $text "\n"] {
   if {[regexp {^\s*set_driving_cell\s} $line]} {
     incr dropped
-    continue
-  }
-
-  # Free the scan enable in the shift model
-  # OpenSTA passes no edge through a clock gate whose SE is held at 1, so with scan_en held the
-  # gated registers and scan_en itself would have no arcs. With scan_en free the gates pass the
-  # clock, as they do in shift, and the top holds scan_en by its own case analysis.
-  if {$mode eq "shift" && [regexp {^\s*set_case_analysis\s+1\s+\[get_ports scan_en\]} $line]} {
-    incr freed
     continue
   }
   puts $stream $line
 }
 close $stream
 if {$dropped == 0} { utl::error FLW 84 "$sdc sets no driving cell to drop." }
-if {$mode eq "shift" && $freed != 1} { utl::error FLW 85 "$sdc does not hold scan_en exactly once." }
 read_sdc $model_sdc
 
 # Keep the resolved model constraints for the views check
@@ -89,6 +78,5 @@ write_sdc -no_timestamp -digits 3 $model_sdc
 set library_name ${design_name}_${corner}_$mode
 write_timing_model -library_name $library_name -cell_name $design_name $view_dir/$library_name.lib
 set conditions "ideal input drivers"
-if {$mode eq "shift"} { append conditions " and scan_en free" }
 puts [format "Views: %s, setup WNS %.1f ps, hold WNS %.1f ps with %s" $view_dir/$library_name.lib \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $conditions]

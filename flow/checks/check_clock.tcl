@@ -92,16 +92,6 @@ puts "Clock: [dict size $masters] masters, each with a $corner Liberty model"
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
-# Free the scan enable in the shift mode
-# OpenSTA passes no edge through a clock gate whose SE is held at 1, which would leave every
-# gated register without a latency. The gate's clock-to-output delay is the same whichever
-# enable holds it open, so the tree is measured with scan_en free.
-if {$mode eq "shift"} {
-  if {[get_ports -quiet scan_en] eq ""} { fail "the design has no port scan_en" }
-  unset_case_analysis [get_ports scan_en]
-  puts "Clock: scan_en released from its case analysis"
-}
-
 # Annotate parasitics
 set unannotated {}
 if {$spef_file ne ""} {
@@ -160,6 +150,7 @@ if {[get_clocks -quiet $judged_clock] eq ""} {
   fail "the constraints define no clock $judged_clock"
 }
 
+set clocked_registers {}
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
 
@@ -237,8 +228,11 @@ foreach clock [all_clocks] {
       continue
     }
     lappend latencies [list [get_full_name $pin] $arrival]
-    if {[get_property [get_cells -of_objects $pin] is_memory]} {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_memory]} {
       lappend memories [list [get_full_name $pin] $arrival]
+    } else {
+      dict set clocked_registers [get_full_name $cell] 1
     }
   }
   if {[llength $unclocked]} {
@@ -300,6 +294,16 @@ foreach clock [all_clocks] {
     puts "Clock $clock_name: the constraints set no clock-path transition limit, so slew is not judged"
   }
 }
+
+# Count the registers that get a clock edge
+# Every flop of the netlist, on a chain or off it, must be clocked in each mode.
+set registers 0
+foreach cell [all_registers -cells] {
+  if {[get_property $cell is_memory] || [get_property $cell is_clock_gate]} continue
+  incr registers
+}
+judge "registers clocked" [expr {[dict size $clocked_registers] == $registers}] \
+  [format "%d of %d registers in the %s mode" [dict size $clocked_registers] $registers $mode]
 
 puts "Clock: $judged figures judged in the $mode mode at the $corner corner"
 if {[llength $failures]} { fail [join $failures "; "] }

@@ -105,8 +105,13 @@ for check in "$@"; do
         "^CHECK clock FAIL: slow: .*; fast: "
       run_check "clock in the shift mode with a late SRAM branch" "$bad_dir/clock_shift.log" fail \
         "CHECK_DB=$bad_dir/clock.odb CHECK_MODE=shift CHECK_SDC=constraints/shift.sdc $openroad flow/checks/check_clock.tcl" \
-        "^\[slow\] Clock: scan_en released" "^\[slow\] Clock core_clk: $late_sram" \
+        "^\[slow\] PASS registers clocked: " "^\[slow\] Clock core_clk: $late_sram" \
         "^\[slow\] FAIL insertion core_clk: " "^CHECK clock FAIL: slow: "
+      # Hold scan_en at the port, which stops the edge at every clock gate
+      { cat constraints/shift.sdc; echo "set_case_analysis 1 [get_ports scan_en]"; } > "$bad_dir/shift_port_case.sdc"
+      run_check "clock in the shift mode with scan_en held at the port" "$bad_dir/clock_port_case.log" fail \
+        "CHECK_DB=$database CHECK_MODE=shift CHECK_SDC=$bad_dir/shift_port_case.sdc $openroad flow/checks/check_clock.tcl" \
+        "^\[slow\] UNCLOCKED " "^CHECK clock FAIL: slow: [0-9]+ clock pins of core_clk get no clock edge in the shift mode"
       ;;
 
     views)
