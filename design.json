@@ -49,6 +49,8 @@
   "bench": {
     "top": "extractor_tb",
     "files": [
+      "tb/macro_access_pkg.sv",
+      "tb/extractor_schedule_checker.sv",
       "tb/extractor_port_checker.sv",
       "tb/extractor_tb.sv"
     ],

@@ -8,7 +8,7 @@ floorplan, and the timing, clock and power budgets at the slow corner. Every fau
 with a failing case, and the fix stated in the table is part of the specification. DR-1 to DR-17
 come from the first review of the architecture, and DR-18 to DR-21 from a second review of the
 architecture with those fixes in place. DR-22 came from the netlist simulations of the first
-whole sign-off run. Every serious finding names the testbench run or flow run
+whole sign-off run, and DR-23 from the mutants that survived sign-off's draw. Every serious finding names the testbench run or flow run
 that covers it, and the runs are described in the extractor specification, section Verification
 plan.
 
@@ -174,3 +174,14 @@ plan.
        access sees the synchronized input high by its second edge, so DR-5 still holds.
      - both_resets run from a random start (+verilator+rand+reset+2); netlist simulations from
        three random starts and all ones; port checker
+   * - DR-23
+     - Four mutants of sign-off's draw each add a macro read in a cycle that the schedule leaves
+       free: estimate macro 0 after a core reset, both pixel macros in rows without a line, record
+       macro 1 beside pass-2 reads of macro 0, and pass 1's +2 read past a frame's last line. No
+       output changes, yet each read draws macro power beyond the IR-drop budget's, and the
+       buffer units' assertions are absent from the netlists that sign-off simulates.
+     - minor
+     - Every access of the eight macros is stated by row and step, with the reads that each word
+       gets, and the testbench checks every chip enable and write enable against it through the
+       project's SRAM model, in the RTL and the netlist runs alike.
+     - schedule check in every bench run; sign-off mutants (30 of 30)

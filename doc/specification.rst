@@ -190,7 +190,9 @@ Slot table
 The tables below come from the schedule script, ``model/schedule.py``, which reads the schedule
 constants from the RTL package, checks them against every line state, and prints the slots. They
 are copied from its output and not edited by hand. Assertions in the buffer units check the
-schedule that they state in every simulation (see Verification plan).
+schedule that they state in every RTL run, and the testbench's schedule check holds every macro
+access to it in the RTL and the netlist runs (see Verification plan). The same script prints the
+access table of section Memories.
 
 .. begin generated slot table
 
@@ -259,10 +261,190 @@ without a read, so every read column loads on its own enable, one cycle after th
 independent of advance, and holds its value through stalls. Because the schedule is fixed, a
 macro's chip enable is raised only in its own slots and never speculatively, which is the energy
 argument of enabling only the array that holds the data (The low-power cache design for embedded
-systems, section 2; Selective way precharging for data cache energy, section 3.1).
+systems, section 2; Selective way precharging for data cache energy, section 3.1). Every read
+also costs macro power, which the IR-drop budget counts at 3 mW for each 256x128 and 5 mW for
+each 256x256 macro, so no access may be added to the schedule below.
 
-The kit's model ORs a write into the old word. Simulations use a corrected copy that the build
-makes under ``build/`` from the kit's file, and the X-on-idle behaviour is kept.
+The kit's model ORs a write into the old word. The testbench and every simulation of sign-off
+use the project's SRAM model (``tb/sram_model.sv``, behind ``tb/fakeram_256x128.sv`` and
+``tb/fakeram7_256x256.sv``), which writes the new word, reads the old one in a write cycle,
+keeps the kit's X-on-idle behaviour and hands each macro's pins to the testbench's schedule
+check. The scan shift and four-state reset scripts use a corrected copy of the kit's file that
+they make under ``build/``.
+
+Access schedule
+---------------
+
+The table gives every access of the eight macros, as ``python3 model/schedule.py`` prints it
+from the RTL package's constants. Rows and lines are numbered by the line count n. Line n is the
+line that the sampler computes in row n, and its record, y and pass-1 words sit in record and
+estimate macro (n / 2) mod 3, slot n mod 2. A step is the scheduler's step within its row (0 to
+511) in the cycle in which the chip enable is high. Every access also needs advance, so a stall
+holds the access back but never moves it to another step. Pixel macro 0 and 1 are ``u_row0`` and
+``u_row1``, and record or estimate macro m is ``u_bank`` m of its buffer. An address in braces
+lists its fields from the most significant bit down. An estimate address starts with the half
+(0 for y, 1 for pass-1 results), and both record and estimate addresses then give the slot bit
+and the word k.
+
+.. list-table:: Macro accesses of line n
+   :header-rows: 1
+   :widths: 14 16 8 16 30 16
+
+   * - stream
+     - macro
+     - access
+     - address
+     - row and step
+     - when
+   * - pixel write
+     - pixel n mod 2
+     - write
+     - k
+     - | row n, step 2k + 2 for k = 0 to 254
+       | row n + 1, step 0 for k = 255
+     - every frame row
+   * - pixel read
+     - both pixel macros
+     - read
+     - k, rows n − 1 and n − 2
+     - | row n − 1, step 511 for k = 0
+       | row n, step 2k − 1 for k = 1 to 255
+     - row n is a line row
+   * - record write
+     - record of line n
+     - write
+     - {n mod 2, k}
+     - | row n, step 4k + 4 for k = 0 to 126
+       | row n + 1, step 0 for k = 127
+     - row n is a line row
+   * - pass 1 record
+     - record of line n
+     - read
+     - {n mod 2, k}
+     - | row n + 2, step 4k + 63 for k = 0 to 112
+       | row n + 3, step 4k − 449 for k = 113 to 127
+     - row n is a line row
+   * - pass 2 record
+     - record of line n
+     - read
+     - {n mod 2, k}
+     - | row n + 4, step 4k + 130 for k = 0 to 95
+       | row n + 5, step 4k − 382 for k = 96 to 127
+     - row n is a line row
+   * - sampler y write
+     - estimate of line n
+     - write
+     - {0, n mod 2, k}
+     - | row n, step 8k + 12 for k = 0 to 62
+       | row n + 1, step 4 for k = 63
+     - row n is a line row
+   * - pass 1 write
+     - estimate of line n
+     - write
+     - {1, n mod 2, k}
+     - | row n + 2, step 8k + 76 for k = 0 to 54
+       | row n + 3, step 8k − 436 for k = 55 to 63
+     - row n is a line row
+   * - pass 1 read −2
+     - estimate of line n − 2
+     - read
+     - {0, (n − 2) mod 2, k}
+     - | row n + 2, step 8k + 63 for k = 0 to 56
+       | row n + 3, step 8k − 449 for k = 57 to 63
+     - rows n and n − 2 are line rows of one frame
+   * - pass 1 read −1
+     - estimate of line n − 1
+     - read
+     - {0, (n − 1) mod 2, k}
+     - | row n + 2, step 8k + 61 for k = 0 to 56
+       | row n + 3, step 8k − 451 for k = 57 to 63
+     - rows n and n − 1 are line rows of one frame
+   * - pass 1 read 0
+     - estimate of line n
+     - read
+     - {0, n mod 2, k}
+     - | row n + 2, step 8k + 63 for k = 0 to 56
+       | row n + 3, step 8k − 449 for k = 57 to 63
+     - row n is a line row
+   * - pass 1 read +1
+     - estimate of line n + 1
+     - read
+     - {0, (n + 1) mod 2, k}
+     - | row n + 2, step 8k + 61 for k = 0 to 56
+       | row n + 3, step 8k − 451 for k = 57 to 63
+     - rows n and n + 1 are line rows of one frame
+   * - pass 1 read +2
+     - estimate of line n + 2
+     - read
+     - {0, (n + 2) mod 2, k}
+     - | row n + 2, step 8k + 63 for k = 0 to 56
+       | row n + 3, step 8k − 449 for k = 57 to 63
+     - rows n and n + 2 are line rows of one frame
+   * - pass 2 read −2
+     - estimate of line n − 2
+     - read
+     - {1, (n − 2) mod 2, k}
+     - | row n + 4, step 8k + 131 for k = 0 to 47
+       | row n + 5, step 8k − 381 for k = 48 to 63
+     - rows n and n − 2 are line rows of one frame
+   * - pass 2 read −1
+     - estimate of line n − 1
+     - read
+     - {1, (n − 1) mod 2, k}
+     - | row n + 4, step 8k + 129 for k = 0 to 47
+       | row n + 5, step 8k − 383 for k = 48 to 63
+     - rows n and n − 1 are line rows of one frame
+   * - pass 2 read 0
+     - estimate of line n
+     - read
+     - {0, n mod 2, k}
+     - | row n + 4, step 8k + 131 for k = 0 to 47
+       | row n + 5, step 8k − 381 for k = 48 to 63
+     - row n is a line row
+   * - pass 2 read +1
+     - estimate of line n + 1
+     - read
+     - {1, (n + 1) mod 2, k}
+     - | row n + 4, step 8k + 129 for k = 0 to 47
+       | row n + 5, step 8k − 383 for k = 48 to 63
+     - rows n and n + 1 are line rows of one frame
+   * - pass 2 read +2
+     - estimate of line n + 2
+     - read
+     - {1, (n + 2) mod 2, k}
+     - | row n + 4, step 8k + 131 for k = 0 to 47
+       | row n + 5, step 8k − 381 for k = 48 to 63
+     - rows n and n + 2 are line rows of one frame
+
+A line row is a frame row from row 2 on. Frame rows 0 and 1 add only the pixel writes of their
+own row, and drain rows add nothing. In both, the passes go on with the lines still in flight. A neighbour line of line n
+is one of lines n − 2 to n + 2, other than n, that is a line of the same frame, which is what the
+line descriptors decide. Lines of two frames are never neighbours, because every frame starts
+with two rows without a line. Frame edges therefore only remove accesses, and each word is read
+a fixed number of times between its two writes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - words
+     - written in
+     - reads before the next write
+   * - pixel row n, 256 words
+     - row n
+     - one for each of rows n + 1 and n + 2 that is a line row
+   * - record words of line n, 128
+     - row n
+     - 2, one by each pass
+   * - y words of line n, 64
+     - row n
+     - 2 + N, by both passes on line n and by pass 1 on each neighbour line
+   * - pass-1 words of line n, 64
+     - rows n + 2 and n + 3
+     - N, by pass 2 on each neighbour line
+
+N is the number of neighbour lines of line n (0 to 4), so a y word is read 2 to 6 times and a
+pass-1 word 0 to 4 times.
 
 
 Clocks, resets and modes
@@ -609,8 +791,8 @@ The testbench is self-checking and drives the top level from the test cases that
 model writes (``python3 model/extractor_model.py cases --out tests/cases``). Each case gives the
 pixel and record beats, the frame heights and weights, the expected output beats and the expected
 counters. The testbench compares every output beat, in order, with the expected beats and reads
-the counters back over AHB after a SNAPSHOT. Simulations use the corrected SRAM models with the
-kit's X-on-idle behaviour.
+the counters back over AHB after a SNAPSHOT. Simulations use the project's SRAM model with the
+kit's X-on-idle behaviour (section Memories).
 
 Testbench runs
 --------------
@@ -683,50 +865,53 @@ low.
 In every run the testbench also bounds the wait states of each AHB access by its kind, with the
 bounds of the interface specification (sections Access rules and After a fabric reset), which
 add the held cycles to an access taken while the fabric ports are blocked. Each run prints the
-range of wait states that it saw for each kind.
+range of wait states that it saw for each kind. Every run also holds each macro access to the
+schedule (section Schedule check).
 
 Mutants without an effect at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Four mutants of the sign-off draw pass every run, and no stimulus can make them visible at the
-ports. Each one adds a macro read in a cycle that has no access in the design, and none removes an
-access or turns a read into a write. A read leaves the array as it was, so such a mutant can only
-change the word held in a read column. A stream or row register that serves a counted line or
-neighbour copies its column only after its own read of that word, and the schedule keeps that read
-in place in every line state. Any other copy feeds a line that is neither written back nor sent
-out, or a neighbour whose product is forced to zero.
+Four mutants of the sign-off draw add a macro read in a cycle that has no access in the schedule,
+and none removes an access or turns a read into a write. No stimulus can make them visible at the
+ports. A read leaves the array as it was, so such a mutant can only change the word held in a read
+column. A stream or row register that serves a counted line or neighbour copies its column only
+after its own read of that word, and the schedule keeps that read in place in every line state.
+Any other copy feeds a line that is neither written back nor sent out, or a neighbour whose
+product is forced to zero. Each of them breaks the access schedule of section Memories, and the
+schedule check fails the first run in which its read occurs:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 24 24 26 26
 
    * - change
      - added read
      - why no port shows it
+     - what the schedule check reports
    * - ``estimate_buffer`` resets ``request_enable[0]`` to 1
      - estimate macro 0, word 0, in the first advance cycle after each core reset
      - no line descriptor is valid yet, and a stream that is used reads its own word before it
        copies column 0
+     - a read of a word not written since the core reset, in every run
    * - ``pixel_line_buffer`` requests a read on every even step
      - both pixel macros in frame rows 0 and 1, in drain rows and at step 510 of a frame's last
        row
      - rows are copied only in line rows, each from the read two steps before, and reads and
        writes fall on steps of opposite parity
+     - reads of pixel words not written since the core reset, in every run
    * - ``record_buffer`` also enables macro 1 for a pass-2 read of a macro-0 line
      - record macro 1, word 0, in record phase 0
      - it falls after pass 1 has copied macro 1 (phase 3) and before pass 1 reads it again
        (phase 1), and pass 2 copies macro 0 at that time
+     - a record word read more than twice, and reads after its row's last scheduled read, in
+       every run that puts a line into record macro 0
    * - ``u_pass1`` takes the descriptor of line h instead of h + 2 for the +2 read whenever bit
        1 of (h + 2) mod 8 is set
      - y of line h + 2 in slot 5, also when that line lies outside the frame
      - the read falls where the slot table places it inside a frame, and the separate
        ``line_ok`` decision keeps neighbour 5 out of the sum
-
-The only stated rule that these mutants break is the one in section Memories, that a macro's chip
-enable is raised only in its own slots, which matters for the macro power behind the IR-drop
-budget. No assertion in the buffer units checks that rule. It could not catch these mutants
-either, because sign-off simulates a mutant as a flat netlist without the RTL's assertions, and
-the testbench reads no signal inside the block.
+     - reads of y words that the schedule does not give, the first of them of words not written
+       since the core reset, in every run with a frame that ends on such a line
 
 Assertions
 ----------
@@ -752,6 +937,37 @@ The buffer units carry assertions on their macros that are checked in every run:
 
 They start at the first reset, because the state before it is random. The schedule script
 checks the same schedule for every line state of the rotation.
+
+Schedule check
+--------------
+
+The buffer units' assertions are not part of the netlists that sign-off simulates, so a
+separate checker in the testbench holds every macro's chip enable and write enable to the access
+schedule (section Memories). The SRAM model hands it each macro's pins at every clock edge, in
+the RTL runs and in the netlist runs alike, and the checker reads no signal inside the block. It
+starts at the first full-length core reset.
+
+The checker follows the timeline from the writes. A pixel write of word 0 starts a row, and a
+record write of word 0 makes that row a line row and gives it its line count mod 6. Every record
+and estimate write then belongs to the latest line of its macro and slot, and every read counts
+against the row whose word it finds. A row is closed eight rows after it started, when all its
+scheduled reads are past, or at the end of the run. A run fails when:
+
+- a read finds a word that was not written since the last core reset
+- a word is read more often between two writes than its kind ever allows (twice for pixel and
+  record words, six times for y words and four times for pass-1 words)
+- a read finds a word of a closed row
+- a closed row's reads and writes differ from the counts of section Memories
+- a pixel row is written out of word order or into two macros, a line's record words are written
+  out of order, or a line starts in the slot of the other pixel macro
+- one pixel macro is read without the other, or the two at different words
+- a chip enable is unknown, or a write enable or address is unknown with the chip enable high
+- a macro's model does not report to the checker, as happens when a simulation uses another model
+
+Rows that a core reset cuts short are held to the first three rules only. Each run prints how
+many accesses it took and how many rows it checked. The checker counts accesses and does not
+check their steps, so a read moved to another step of the same row is left to the buffer units'
+assertions and to the output comparison.
 
 Own scripts
 -----------

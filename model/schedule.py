@@ -317,6 +317,81 @@ def print_table(cfg):
     print("  worst case %d of 8 cycles" % worst)
 
 
+# Streams of the row table, with macro, kind, address and the rows in which they run
+ROW_UNITS = [
+    ("pixel write", "pixel n mod 2", "write", "k", "every frame row"),
+    ("pixel read", "both pixel macros", "read", "k, rows n - 1 and n - 2", "row n is a line row"),
+    ("record write", "record of line n", "write", "{n mod 2, k}", "row n is a line row"),
+    ("pass 1 record", "record of line n", "read", "{n mod 2, k}", "row n is a line row"),
+    ("pass 2 record", "record of line n", "read", "{n mod 2, k}", "row n is a line row"),
+    ("sampler y write", "estimate of line n", "write", "{0, n mod 2, k}", "row n is a line row"),
+    ("pass 1 write", "estimate of line n", "write", "{1, n mod 2, k}", "row n is a line row"),
+]
+for pass_number in (1, 2):
+    for offset in STREAMS:
+        half = 0 if (pass_number == 1 or offset == 0) else 1
+        line = "n" if offset == 0 else "n %s %d" % ("+" if offset > 0 else "-", abs(offset))
+        ROW_UNITS.append(("pass %d read %+d" % (pass_number, offset), "estimate of line %s" % line, "read",
+                          "{%d, (%s) mod 2, k}" % (half, line) if offset else "{%d, n mod 2, k}" % half,
+                          "row n is a line row" if offset == 0
+                          else "rows n and %s are line rows of one frame" % line))
+
+
+def row_steps(cfg, unit):
+    """Rows and steps at which a unit accesses the words of one line, as (row offset, step, words)."""
+    # Take a line whose streams all run, well past the warm-up
+    line = 16
+    offset = 0
+    if unit.startswith("pass") and " read " in unit:
+        offset = int(unit.split()[-1])
+    beats = {}
+    shift = 2 * LINE + DELTA + cfg["sampler_skew"]
+    for beat in range((line - 4) * LINE, (line + 10) * LINE):
+        for buffer, macro, kind, word, name in accesses(cfg, beat - shift, unit):
+            # A pixel read is placed by the row that it serves, two rows after the older one
+            if unit == "pixel read":
+                wanted = (beat + PIXEL_READ_AHEAD) // LINE == line and word[1] == line - 2
+            else:
+                wanted = word[1] == line + offset
+            if name == unit and wanted:
+                beats.setdefault(word[2], beat - line * LINE)
+    words = sorted(beats)
+    rows = [beats[w] // LINE for w in words]
+    usual = max(set(rows), key=rows.count)
+    stride = beats[words[1]] - beats[words[0]]
+    base = beats[words[0]] - usual * LINE
+    spans = []
+    for w, r in zip(words, rows):
+        if spans and spans[-1][0] == r:
+            spans[-1][2].append(w)
+        else:
+            spans.append((r, base - (r - usual) * LINE, [w]))
+    return stride, spans
+
+
+def row_label(row):
+    return "n" if row == 0 else "n %s %d" % ("+" if row > 0 else "-", abs(row))
+
+
+def print_rows(cfg):
+    print("\nMacro accesses of line n, by row and step (k is the word)")
+    for unit, macro, kind, address, condition in ROW_UNITS:
+        stride, spans = row_steps(cfg, unit)
+        parts = []
+        for row, base, words in spans:
+            step = "%dk %s %d" % (stride, "+" if base >= 0 else "-", abs(base))
+            if len(words) == 1:
+                step = "%d" % (stride * words[0] + base)
+            if len(spans) == 1:
+                span = ""
+            elif len(words) == 1:
+                span = " for k = %d" % words[0]
+            else:
+                span = " for k = %d to %d" % (words[0], words[-1])
+            parts.append("row %s, step %s%s" % (row_label(row), step, span))
+        print("  %s | %s | %s | %s | %s | %s" % (unit, macro, kind, address, "; ".join(parts), condition))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--package", default="rtl/extractor_pkg.sv",
@@ -355,6 +430,7 @@ def main():
                 return 1
     faults = check(cfg)
     print_table(cfg)
+    print_rows(cfg)
     if faults:
         for fault in faults[:20]:
             print("schedule: FAIL %s" % fault)

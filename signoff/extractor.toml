@@ -40,11 +40,14 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 # kit memories
+# Simulate them with the project's model, which also hands their pins to the testbench's schedule check.
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/macro_access_pkg.sv", "tb/sram_model.sv", "tb/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_256x256"
+model = ["tb/macro_access_pkg.sv", "tb/sram_model.sv", "tb/fakeram7_256x256.sv"]
 
 # scan is stitched after placement
 [[inserted]]

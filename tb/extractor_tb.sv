@@ -145,6 +145,19 @@ module extractor_tb;
     .violations       (port_violations)
   );
 
+  // Macro schedule
+  logic schedule_closing = 1'b0;
+  logic schedule_closed;
+  int   schedule_violations;
+
+  extractor_schedule_checker schedule_checker (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .closing    (schedule_closing),
+    .closed     (schedule_closed),
+    .violations (schedule_violations)
+  );
+
   // Run settings
   string test_name = "";
   string case_name = "";
@@ -270,9 +283,11 @@ module extractor_tb;
       return;
     finished = 1'b1;
     report_wait_states();
-    $display("INFO %0.3f ns test=%s done: %0d errors, %0d port rule violations, %0d output mismatches",
-             $realtime, test_name, errors, port_violations, mismatches);
-    if (errors == 0 && port_violations == 0 && mismatches == 0)
+    schedule_closing = 1'b1;
+    wait (schedule_closed);
+    $display("INFO %0.3f ns test=%s done: %0d errors, %0d port rule violations, %0d schedule violations, %0d output mismatches",
+             $realtime, test_name, errors, port_violations, schedule_violations, mismatches);
+    if (errors == 0 && port_violations == 0 && schedule_violations == 0 && mismatches == 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL");

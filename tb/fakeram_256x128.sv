@@ -1,0 +1,23 @@
+// SRAM model, 256 x 128
+`timescale 1ns/1ps
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  sram_model #(
+    .BITS (128)
+  ) u_model (
+    .clk     (clk),
+    .ce_in   (ce_in),
+    .we_in   (we_in),
+    .addr_in (addr_in),
+    .wd_in   (wd_in),
+    .rd_out  (rd_out)
+  );
+
+endmodule
