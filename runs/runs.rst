@@ -188,3 +188,13 @@ Placement figures use ideal clocks. Area is the standard-cell area, macros exclu
      - 0
      - 11,301
      - `macro straps <macro_straps.rst>`_
+   * - schedule check: bench, coverage and mutants with every macro access checked
+     - ea638ec (8cdbeba before it)
+     - sign-off function checks (mutants 30 of 30, 26 of 30 before)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `schedule check <schedule_check.rst>`_

@@ -38,9 +38,10 @@ exactly. Later commits change documents only.
 
 Open items, none of which signoff judges:
 
-- Four mutants of sign-off's draw survive (26 of 30, exactly at the bar). Each only adds a macro
-  read whose data no output uses, and no output differed in any cycle over 60 runs a mutant, so
-  no test can catch them at the ports. The argument is in the specification (Testbench runs).
+- The testbench checks every macro access against the schedule, through the project's SRAM
+  model, which sign-off now uses in place of the kit's for every simulation
+  ([record](runs/schedule_check.rst)). The bench, coverage and mutants have run with it (30 of 30
+  mutants caught), but the netlist simulations and the power run of a whole sign-off have not.
 - The locked sign-off limits do not hold the frozen outline, so signoff does not judge it. The
   own area check fails when the die or core leaves it.
 - The ECO stage's detailed route reworks the whole layout, about 50 minutes and 37 GB a round.
@@ -78,7 +79,7 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 | static IR drop ≤ 3% | VDD 1.11%, VSS 1.37% (estimate: typical-only SRAM models) | [third pass](runs/macro_straps.rst) |
 | cells (planned 50,000, ceiling 100,000) | 82,447 synthesized, 91,354 placed with the tree, repair and taps | [third pass](runs/macro_straps.rst) |
 | coverage ≥ 90% of lines and branches | 99.66% and 99.54% | sign-off coverage |
-| mutants ≥ 26 of 30 and 14 of 20 | 26 of 30 and 20 of 20 | sign-off mutants |
+| mutants ≥ 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | [schedule check](runs/schedule_check.rst) |
 
 ## Building and testing
 
