@@ -198,3 +198,13 @@ Placement figures use ideal clocks. Area is the standard-cell area, macros exclu
      - 
      - 9,560.5 (9 phases)
      - `planned size <planned_size.rst>`_
+   * - schedule check: bench, coverage and mutants with every macro access checked
+     - ea638ec (8cdbeba before it)
+     - sign-off function checks (mutants 30 of 30, 26 of 30 before)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `schedule check <schedule_check.rst>`_
