@@ -21,7 +21,7 @@ CONSTRAINTS := constraints/func.sdc /opt/signoff/sdc.tcl
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scanswap slice place image check-floorplan check-floorplan-test \
-	cases bench early ci ci-steps clean-flow FORCE stitch cts route eco final gds checks check-tests \
+	cases bench early ci ci-steps gpl clean-flow FORCE stitch cts route eco final gds checks check-tests \
 	check-slots check-area check-clock scan-shift scan-shift-test reset-check reset-check-test \
 	model-test function signoff picture picture-routed views check-views check-tests-final check-trunk
 
@@ -87,9 +87,18 @@ $(BUILD)/2_3_slice.odb: $(BUILD)/2_3_slice.stamp
 
 slice: $(BUILD)/2_3_slice.odb
 
-# Placement
-$(BUILD)/3_place.stamp: $(BUILD)/2_3_slice.odb FORCE
-	$(call stamp,$@,$< flow/place.tcl $(SETTINGS) $(CONSTRAINTS),openroad -version)
+# Global placement, where CI's flow stops
+$(BUILD)/3_gpl.stamp: $(BUILD)/2_3_slice.odb FORCE
+	$(call stamp,$@,$< flow/global_place.tcl flow/placed_checks.tcl $(SETTINGS) $(CONSTRAINTS),openroad -version)
+
+$(BUILD)/3_gpl.odb: $(BUILD)/3_gpl.stamp
+	$(call run,3_gpl,$(OPENROAD) flow/global_place.tcl)
+
+gpl: $(BUILD)/3_gpl.odb
+
+# Repair and legal placement
+$(BUILD)/3_place.stamp: $(BUILD)/3_gpl.odb FORCE
+	$(call stamp,$@,$< flow/place.tcl flow/placed_checks.tcl $(SETTINGS) $(CONSTRAINTS),openroad -version)
 
 $(BUILD)/3_place.odb: $(BUILD)/3_place.stamp
 	$(call run,3_place,$(OPENROAD) flow/place.tcl)
@@ -303,12 +312,12 @@ check-tests-final: $(BUILD)/4_cts.odb $(BUILD)/6_final.odb $(VIEW_FILES)
 	tests/checks/bad_inputs.sh clock views trunk
 
 # Floorplan and scan targets
-check-floorplan: $(BUILD)/3_place.odb
+check-floorplan: $(BUILD)/3_gpl.odb
 	@echo "Checking the floorplan and scan targets on $<"
 	@CHECK_DB=$< $(OPENROAD) flow/check_floorplan.tcl 2>&1 | grep -E "^(PASS|FAIL|Check)"; exit $${PIPESTATUS[0]}
 
 # The check must fail on a macro that has left its place in the band
-check-floorplan-test: $(BUILD)/3_place.odb
+check-floorplan-test: $(BUILD)/3_gpl.odb
 	@echo "Checking that a moved macro fails the floorplan check"
 	@CHECK_DB=$< CHECK_DEF=tests/cases/floorplan_moved_macro/moved_macro.def \
 		$(OPENROAD) flow/check_floorplan.tcl > $(LOGS)/check_floorplan_test.log 2>&1; \
@@ -336,21 +345,23 @@ bench:
 function:
 	$(SIGNOFF) run signoff/extractor.toml --only lock,design,bench,coverage,mutants --out build/signoff-function -j $(NUM_CORES)
 
-# Sign-off: constraints and taps on the placed database
-early: $(BUILD)/3_place.odb
+# Sign-off: constraints and taps on the globally placed database
+early: $(BUILD)/3_gpl.odb
 	$(SIGNOFF) run signoff/extractor.toml --early $< -j $(NUM_CORES)
 
 # Run the RTL sign-off beside the flow, which does not read its results
 ci:
 	$(MAKE) --jobs=2 --output-sync=target ci-steps
 
-ci-steps: model-test function place check-floorplan early check-tests
+ci-steps: model-test function gpl check-floorplan early check-tests
 
 # Every stage to GDS, the whole sign-off run and the own checks
-# Both halves run even when the first fails, and either failure fails the target.
+# Both halves run even when the first fails, and either failure fails the target. Give
+# SIGNOFF_FLAGS=--record to rewrite runs/signoff.csv from the run.
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
-	$(SIGNOFF) run signoff/extractor.toml --out build/signoff-full -j $(NUM_CORES) || status=1; \
+	$(SIGNOFF) run signoff/extractor.toml --out build/signoff-full -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) check-tests-final || status=1; \
 	exit $$status

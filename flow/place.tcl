@@ -5,7 +5,7 @@ set build_dir $::env(BUILD_DIR)
 set report_dir $build_dir/reports
 set_thread_count $::env(NUM_CORES)
 
-read_db $build_dir/2_3_slice.odb
+read_db $build_dir/3_gpl.odb
 foreach lib [concat $slow_liberty $rvt_liberty $macro_liberty] { read_liberty $lib }
 set block [ord::get_db_block]
 
@@ -30,15 +30,6 @@ if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $kit_dont_use
-
-# Give each tie its own cell and buffer the ports
-repair_tie_fanout -separation 0.5 [lindex $tie_low 0]/[lindex $tie_low 1]
-repair_tie_fanout -separation 0.5 [lindex $tie_high 0]/[lindex $tie_high 1]
-buffer_ports
-
-# Place globally around the fixed columns
-global_placement -timing_driven -routability_driven -density $place_density \
-  -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
 # Repair slew, capacitance, fanout and setup at the slow corner
@@ -58,31 +49,7 @@ global_connect
 estimate_parasitics -placement
 
 # Check the macros and the supplies
-set core [$block getCoreArea]
-set macros [lsearch -all -inline -not [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : ""}}] {}]
-foreach macro $macros {
-  set box [$macro getBBox]
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    utl::error FLW 32 "Macro [$macro getName] lies outside the core."
-  }
-  if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
-    utl::error FLW 33 "Macro [$macro getName] is not fixed."
-  }
-  foreach other $macros {
-    set other_box [$other getBBox]
-    if {$other ne $macro && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
-        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
-      utl::error FLW 34 "Macros [$macro getName] and [$other getName] overlap."
-    }
-  }
-}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      utl::error FLW 35 "Supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected."
-    }
-  }
-}
+source flow/placed_checks.tcl
 check_power_grid -net VDD
 check_power_grid -net VSS
 

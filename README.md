@@ -91,8 +91,9 @@ ASAP7 platform under `$FLOW_HOME`. `build/` is the build folder.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: model tests, sign-off of the design, testbench, coverage and mutants, the flow through placement, the floorplan check, `signoff --early` on the placed database, and the bad-input tests of the own checks |
-| `make place` | synthesis, floorplan, scan-flop swap, slices and placement |
+| `make ci` | the test command of CI: model tests, sign-off of the design, testbench, coverage and mutants, the flow through global placement, the floorplan check, `signoff --early` on the globally placed database, and the bad-input tests of the own checks |
+| `make gpl` | synthesis, floorplan, scan-flop swap, slices and global placement, where CI's flow stops |
+| `make place` | the same, then timing repair and legal placement |
 | `make gds` | every stage to the routed, filled GDS, with the ECO on the routed database (`make eco`) |
 | `make views` | the hand-off views in build/views: GDS, abstract LEF, SS and FF timing models of both modes, netlist, SPEF, both modes' constraints, slice script and slots |
 | `make picture`, `make picture-routed` | the placed and routed pictures in runs/ |
