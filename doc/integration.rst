@@ -34,8 +34,7 @@ Views
      - timing models of the functional mode at SS (0.63 V, 100 C) and FF, each written in a
        session with only its own corner loaded
    * - ``extractor_slow_shift.lib``, ``extractor_fast_shift.lib``
-     - timing models of the scan shift mode at SS and FF, written the same way with
-       ``scan_en`` left free (see Scan)
+     - timing models of the scan shift mode at SS and FF, written the same way (see Scan)
    * - ``extractor_func.sdc``, ``extractor_shift.sdc``
      - the block's constraints of each mode as the layout resolves them, for flat timing with the
        netlist and parasitics
@@ -108,12 +107,20 @@ The chains are stitched by location, shift at 100 MHz, and invert, because the s
 a QN output. ``scan_en`` selects shift and enables every clock gate. ``test_mode`` is read by no
 logic.
 
-The shift models are written from ``extractor_shift.sdc`` with ``scan_en`` left free. OpenSTA
-passes no edge through a clock gate whose test enable is held at 1, so with ``scan_en`` held the
-gated registers and ``scan_en`` itself would have no arcs. With it free, every clock gate passes
-the clock as it does in shift, and ``scan_en`` gets setup and hold arcs against both clocks. Hold
-``scan_en`` at 1 by case analysis at the top in shift. The shift models differ from the
-functional ones only in those four arcs.
+Hold both reset pins high, released, in shift and in capture, from at least four edges of each
+clock before the first shift to the end of the pattern set. The reset synchronizers are plain
+flops outside the chains, and they take their state only from the reset pins, so with the pins
+held high their outputs stay released and no register is reset in the middle of a pattern. A
+pattern that drives a reset pin low resets the domain from the third edge on, as in function.
+
+The shift constraints hold the SE pin of every scan flop at 1 and leave the ``scan_en`` port
+free. OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so a case
+on the port would leave every gated register unclocked. With the port free, every clock gate
+passes the clock as it does in shift, all 8,275 registers are clocked, and ``scan_en`` gets setup
+and hold arcs at the clock gates against both clocks. Hold ``scan_en`` at 1 by case analysis at
+the top in shift, on the port of the block's model or on the scan flops' SE pins in a flat run.
+The shift models are written from these constraints, and differ from the functional ones only in
+the ``scan_en`` arcs.
 
 .. table:: ``scan_en`` arcs in the shift models (rise, ps)
 

@@ -96,10 +96,11 @@ foreach inst [$block getInsts] {
 puts "Clock tree: [llength $sram_buffers] SRAM clock pins on buffers of their own"
 
 # Split the clock gates into local copies
-# Each copy drives at most 24 flops within 30 um, from the centre of its group, so that a
+# Each copy drives at most 16 flops within 30 um, from the centre of its group, so that a
 # gated flop sits one gate below the tree. Left whole, a gate drove up to 1,440 flops across
-# the core and its branch ran 100 ps late.
-set group_size 24
+# the core and its branch ran 100 ps late. Copies of 20 to 24 flops took 38 to 45 ps at SS
+# against 31 to 34 ps for 12 to 16, and set the latest sinks and the worst setup launch.
+set group_size 16
 set group_span 30.0
 proc split_group {sinks} {
   global group_size group_span
