@@ -311,15 +311,15 @@ check-tests: $(BUILD)/2_3_slice.odb $(BUILD)/2_1_floorplan.odb check-floorplan-t
 check-tests-final: $(BUILD)/4_cts.odb $(BUILD)/6_final.odb $(VIEW_FILES)
 	tests/checks/bad_inputs.sh clock views trunk
 
-# Floorplan and scan targets
+# Floorplan and scan targets, on the legalized global placement
 check-floorplan: $(BUILD)/3_gpl.odb
 	@echo "Checking the floorplan and scan targets on $<"
-	@CHECK_DB=$< $(OPENROAD) flow/check_floorplan.tcl 2>&1 | grep -E "^(PASS|FAIL|Check)"; exit $${PIPESTATUS[0]}
+	@CHECK_DB=$< CHECK_LEGALIZE=1 $(OPENROAD) flow/check_floorplan.tcl 2>&1 | grep -E "^(PASS|FAIL|Check)"; exit $${PIPESTATUS[0]}
 
 # The check must fail on a macro that has left its place in the band
 check-floorplan-test: $(BUILD)/3_gpl.odb
 	@echo "Checking that a moved macro fails the floorplan check"
-	@CHECK_DB=$< CHECK_DEF=tests/cases/floorplan_moved_macro/moved_macro.def \
+	@CHECK_DB=$< CHECK_LEGALIZE=1 CHECK_DEF=tests/cases/floorplan_moved_macro/moved_macro.def \
 		$(OPENROAD) flow/check_floorplan.tcl > $(LOGS)/check_floorplan_test.log 2>&1; \
 	status=$$?; grep -E "^(PASS|FAIL|Check)" $(LOGS)/check_floorplan_test.log; \
 	if [ $$status -ne 0 ] && grep -q "^FAIL macros: u_record_buffer.u_bank1.u_ram" $(LOGS)/check_floorplan_test.log; then \

@@ -5,6 +5,14 @@ set database $::env(CHECK_DB)
 read_db $database
 set block [ord::get_db_block]
 
+# Legalize a global placement, without writing it back
+# A global placement leaves cells inside the macro halos, which the legalizer honours, so
+# the keep-outs are judged on the legalized cells.
+if {[info exists ::env(CHECK_LEGALIZE)] && $::env(CHECK_LEGALIZE) eq "1"} {
+  detailed_placement
+  puts "Check: cells legalized before the keep-outs are judged"
+}
+
 # Apply a DEF of component placements, if one is given
 # Fixed components can't be moved by a DEF, so every instance is unfixed first; the check
 # writes nothing back.
