@@ -286,8 +286,19 @@ check-clock: $(BUILD)/6_final.odb
 scan-shift: $(BUILD)/6_final.odb $(BUILD)/scan_chains.tsv
 	tclsh tests/scan_shift.tcl $^
 
-scan-shift-test: $(BUILD)/3_1_scan_stitch.odb $(BUILD)/scan_chains.tsv
-	tclsh tests/scan_shift.tcl -break $^
+# Chains stitched on the global placement, for CI's bad-input test of the scan shift check
+# The stitch script reads 3_place.odb from its build folder, so the globally placed database
+# goes into a folder of its own under that name.
+GPL_STITCH := $(BUILD)/gpl_stitch
+$(GPL_STITCH)/3_1_scan_stitch.odb: $(BUILD)/3_gpl.odb flow/scan_stitch.tcl $(SETTINGS)
+	@mkdir -p $(GPL_STITCH)/logs
+	cp $< $(GPL_STITCH)/3_place.odb
+	BUILD_DIR=$(GPL_STITCH) $(OPENROAD) flow/scan_stitch.tcl > $(GPL_STITCH)/logs/3_1_scan_stitch.log 2>&1 \
+		|| { tail -20 $(GPL_STITCH)/logs/3_1_scan_stitch.log; exit 1; }
+	@tail -1 $(GPL_STITCH)/reports/scan_stitch.txt
+
+scan-shift-test: $(GPL_STITCH)/3_1_scan_stitch.odb
+	tclsh tests/scan_shift.tcl -break $< $(GPL_STITCH)/scan_chains.tsv
 
 reset-check: $(BUILD)/6_final.odb
 	tclsh tests/reset_four_state.tcl $<
