@@ -50,6 +50,55 @@ resets and the scan ports are on the south edge. ``core_clk`` is at the southwes
 from the west edge, and comes from the registration block's tree. The macro band lies along the
 north edge, so no pin is on that edge. Your routes must not cross the block on any layer.
 
+Every signal pin is 0.096 um from its neighbours, and the positions below are pin centres along
+the edge, from the die's southwest corner (y on the west and east edges, x on the south edge).
+They were read from the final DEF and are set by the floorplan script, so they are the same in
+every run since RTL freeze.
+
+.. list-table:: Signal pins
+   :header-rows: 1
+   :widths: 55 12 10 23
+
+   * - pins
+     - edge
+     - layer
+     - position (um)
+   * - ``record_tdata[63:0]``, then tlast, tready, tuser and tvalid
+     - west
+     - M4
+     - 27.084 to 33.516
+   * - ``pixel_tdata[47:0]``, then tlast, tready, tuser and tvalid
+     - west
+     - M4
+     - 61.356 to 66.252
+   * - ``intensity_tdata[31:0]``, then tlast, tready, tuser and tvalid
+     - east
+     - M4
+     - 38.604 to 41.964
+   * - ``core_clk``, ``core_rst_n``
+     - south
+     - M5
+     - 7.596, 7.692
+   * - ``haddr``, ``hrdata``, hready, hreadyout, hresp, hsel, ``hsize``, ``htrans``, ``hwdata``, hwrite
+     - south
+     - M5
+     - 108.492 to 116.652
+   * - ``fabric_clk``, ``fabric_rst_n``
+     - south
+     - M5
+     - 136.812, 136.908
+   * - ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - south
+     - M5
+     - 156.108 to 157.836
+   * - ``test_mode``
+     - south
+     - M5
+     - 190.092
+
+The abstract blocks M1 to M9 over the whole outline, so the top must route around the block and
+must not drop vias onto it, except onto the M9 supply pins.
+
 Clocks and latency
 ------------------
 
@@ -57,17 +106,17 @@ Both clocks are propagated inside the block. The models carry the clock tree's l
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which the top's tree builder and timer
 read to balance the block against the registration block.
 
-.. table:: Clock latency in the models (rise, ps)
+.. table:: Clock latency in the models of the closure run (rise, ps)
 
    ==============  ============  ============
    clock           SS min, max   FF min, max
    ==============  ============  ============
-   ``core_clk``    232, 300      162, 214
-   ``fabric_clk``  41, 49        29, 35
+   ``core_clk``    240, 292      169, 211
+   ``fabric_clk``  42, 49        29, 35
    ==============  ============  ============
 
-The own clock check on the final layout measured a core_clk insertion delay of at most 330.1 ps at
-SS and 231.7 ps at FF over every flip-flop and SRAM clock pin, against the cap of 350 ps. That
+The own clock check on the final layout of the closure run measured a core_clk insertion delay of
+at most 321.8 ps at SS and 229.3 ps at FF over every flip-flop and SRAM clock pin, against the cap of 350 ps. That
 check, not the model, is the figure judged against the cap. The two are computed differently and
 are not expected to agree.
 
@@ -85,8 +134,9 @@ ends at a two-edge synchronizer in its own domain and has no hold check. ``scan_
 ``test_mode`` have no arcs in the functional models, because the mode holds them at 0, and
 ``test_mode`` has none in the shift models.
 
-At FF the narrowest hold margin at an input port is 10.1 ps (``scan_in[0]``) and 11.2 ps on
-AHB-Lite, against a BUFx2 driver with no minimum input delay, and 8.0 ps inside the block. The
+At FF the narrowest hold margin at an input port was 10.1 ps (``scan_in[0]``) and 11.2 ps on
+AHB-Lite in the third pass, against a BUFx2 driver with no minimum input delay, and it was not
+read again in the closure run, whose hold margin inside the block is 6.0 ps. The
 top's flat timing can read a block's inner hold a few picoseconds worse than the block alone, so
 time hold flat with the netlist and parasitics before you add skew at the block's clock pins.
 
@@ -122,20 +172,18 @@ the top in shift, on the port of the block's model or on the scan flops' SE pins
 The shift models are written from these constraints, and differ from the functional ones only in
 the ``scan_en`` arcs.
 
-.. table:: ``scan_en`` arcs in the shift models (rise, ps)
+.. table:: ``scan_en`` arcs in the shift models of the closure run (rise, ps)
 
    ==============  =========  ========  =========  ========
    related clock   SS setup   SS hold   FF setup   FF hold
    ==============  =========  ========  =========  ========
-   ``core_clk``    264        163       125        124
-   ``fabric_clk``  227        -129      158        -92
+   ``core_clk``    273        120       143        95
    ==============  =========  ========  =========  ========
 
-The hold arcs against ``core_clk`` are positive because the enable's buffer tree is shorter than
-the clock tree. Launch ``scan_en`` from the tester side late enough, or time it as a static
-signal at the top. The shift model's session reports a setup slack of -2,639 ps at SS from
-``scan_en`` to the AHB slave's registers. That path is held constant in shift and exists only
-because the enable is free in the model, and it does not enter the arcs.
+Only the clock gates' test enables are timed, and every clock gate is in the core_clk domain, so
+``scan_en`` has no arcs against ``fabric_clk``. The hold arcs are positive because the enable's
+buffer tree is shorter than the clock tree. Launch ``scan_en`` from the tester side late enough,
+or time it as a static signal at the top.
 
 Power
 -----
@@ -143,12 +191,12 @@ Power
 VDD and VSS are the block's supply pins, 1.6 um wide vertical straps on M9 at 21.6 um a net, over
 the full height of the core. M8 and M9 carry only power. The static drop was judged with each
 net fed along all of its M9 pins, at SS with the workload run's activity and 3 mW for each 256x128
-and 5 mW for each 256x256 macro. It read 1.11% on VDD and 1.37% on VSS, both at clock buffers in
-the cell rows. The limit of 3% per rail is shared with the top, so the top's grid may add at
-most 1.89% on VDD and 1.63% (10.3 mV) on VSS at the block's pins. You must connect every M9
+and 5 mW for each 256x256 macro. In the closure run it read 1.16% on VDD and 1.50% on VSS. The
+limit of 3% per rail is shared with the top, so the top's grid may add at most 1.84% on VDD and
+1.50% (9.4 mV) on VSS at the block's pins. You must connect every M9
 strap over its length, or give the block more of the limit.
 
-The total power in the workload run was 83.5 mW at SS. Power, drop and the paths through the
+The total power in the workload run was 84.4 mW at SS. Power, drop and the paths through the
 SRAMs are estimates, because the SRAM views are typical only.
 
 Slice script

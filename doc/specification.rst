@@ -823,8 +823,9 @@ With M7 straps over the cells only, the routed block read 13.2 mV on VDD and 17.
 the east estimate macro, more than the estimate, because the core grid's M7 straps (21.6 um
 pitch) miss that macro and its current leaves sideways on M6. Each macro therefore has its own M7
 straps at the M5 pitch. The routed block then read 7.0 mV (1.11%) on VDD and 8.6 mV (1.37%) on
-VSS, both at clock buffers in the cell rows (run records, third pass). The straps take 2.7% of
-the M7 routing resource.
+VSS, both at clock buffers in the cell rows (run records, third pass), and 7.3 mV (1.16%) and
+9.4 mV (1.50%) with the clock gate copies of 16 flops (run records, closure run). The straps take
+2.7% of the M7 routing resource.
 
 Clock tree
 ----------
@@ -854,8 +855,10 @@ clock pin. Hold at the SRAM inputs (50 ps at every corner in the kit's model) is
 cells between the write column and the pins, never by skewing the macro clock. SLVT cells are at
 most 25% of all cells, and LVT is the default.
 
-The built trunk has three BUFx16f SLVT root buffers instead of four stages, and the routed
-tree measured 330.1 ps of insertion delay and 60.8 ps of skew at SS in the third pass.
+The built trunk has three BUFx16f SLVT root buffers instead of four stages. Each clock gate is
+split into local copies of at most 16 flops, because copies of 20 to 24 flops were up to 10 ps
+slower and set the latest sinks. The routed tree measured 321.8 ps of insertion delay and 43.2 ps
+of skew at SS in the closure run (330.1 ps and 60.8 ps with copies of 24 in the third pass).
 
 
 Verification plan

@@ -1,0 +1,64 @@
+CI stopped at global placement
+==============================
+
+CI's flow ran through the whole placement stage, whose timing repair and legalization CI does
+not need: the requirements ask CI for the flow through global placement. CI passed in 1,650 s
+on commit 0e2811b, 1,122 s of it in placement.
+
+Change
+------
+
+Global placement is now a stage of its own, ``make gpl`` (``flow/global_place.tcl``), which
+writes ``3_gpl.odb``. It keeps every check that the placement stage made for CI: it stops on a
+constraint that names a missing object and on an unconstrained endpoint, checks the macros
+(inside the core, fixed, not overlapping) and every supply pin, and runs the power grid check
+on a legalized copy that it does not write. ``make place`` goes on from ``3_gpl.odb`` with the
+repair and legal placement. CI runs ``signoff --early`` and the floorplan check on
+``3_gpl.odb``. The floorplan check legalizes the cells in its own session before it judges the
+macro keep-outs, since a global placement leaves cells inside the halos. The bad-input test of
+the scan shift check stitches a copy of the global placement in a folder of its own.
+
+Runs
+----
+
+Each CI run below is ``.ci/run`` in a fresh clone with an empty HOME, and each passed. The two later
+runs ran beside the whole flow run of commit
+834c8a3 (eight threads), the first during its synthesis and placement and the second beside its
+sign-off run, so their times are longer than on an idle machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - 0e2811b (s)
+     - 4898b45 (s)
+     - 23da2e5 (s)
+   * - synthesis
+     - 173
+     - 225
+     - 227
+   * - floorplan, scan swap, slices
+     - 149
+     - 185
+     - 162
+   * - global placement
+     - 
+     - 915
+     - 1,099
+   * - placement with repair (only for the scan shift test in 4898b45)
+     - 1,122
+     - 489
+     - 
+   * - whole CI run
+     - 1,650
+     - 2,042
+     - 1,721
+
+In the run of 4898b45 the full placement still ran, because the scan shift check's bad-input
+test read the stitched placement. Commit 23da2e5 gave that test its own stitched copy of the
+global placement, which takes 10 s, and the run of 23da2e5 stopped at global placement.
+
+Global placement alone took 841 to 1,099 s in these runs beside other jobs, most of it in its
+two timing-driven passes, which repair the design on the estimated wires. It is the flow's own
+placement and is kept as it is, so CI stays above the 20-minute aim. The run of 23da2e5 was not
+repeated on an idle machine.
