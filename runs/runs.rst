@@ -208,3 +208,53 @@ Placement figures use ideal clocks. Area is the standard-cell area, macros exclu
      - 
      - 
      - `schedule check <schedule_check.rst>`_
+   * - shift mode probe on the third pass's routed layout
+     - fcadfb8
+     - timing (extracted)
+     - +617 (shift)
+     - 0
+     - +8.0 (shift)
+     - 
+     - 
+     - 
+     - `shift mode <shift_mode.rst>`_
+   * - clock gate copies of 16 flops, on the third pass's placement
+     - 834c8a3
+     - global route
+     - +3.8
+     - 0
+     - +1.7
+     - 0
+     - 
+     - 
+     - `clock gates <clock_gates.rst>`_
+   * - ECO with guides on the touched nets and their neighbours
+     - 730ff88 (probe option, removed)
+     - ECO detailed route (stopped)
+     - +5.3 (after repair)
+     - 0
+     - +8.0
+     - 
+     - 
+     - 
+     - `ECO routing <eco_incremental.rst>`_
+   * - CI in a fresh clone, flow to global placement
+     - 4898b45
+     - global placement (and placement)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `CI time <ci_time.rst>`_
+   * - closure run: make signoff from a clean checkout
+     - 834c8a3
+     - sign-off
+     - +7.4
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 11,392.8
+     - `closure run <closure_run.rst>`_

@@ -4,16 +4,16 @@ extractor,bench_input_stall_cycles,0
 extractor,bench_pixels_per_cycle,4
 extractor,bench_window_end_ns,19349.3
 extractor,bench_window_start_ns,1655.52
-extractor,cell_area_um2,11297.3
+extractor,cell_area_um2,11392.8
 extractor,core_area_um2,47104.8
 extractor,die_area_um2,49112.9
 extractor,excepted_endpoints,256
 extractor,exceptions,16
-extractor,hold_slack_ns,0.007742
+extractor,hold_slack_ns,0.006044
 extractor,max_delays_ns,0.96
 extractor,period_ns,0.96
-extractor,power_mw,83.5111
-extractor,setup_slack_ns,0.005049
+extractor,power_mw,84.4083
+extractor,setup_slack_ns,0.007449
 extractor,synth_cells,82447
-extractor,timed_endpoints,36784
-extractor,wire_length_um,595673
+extractor,timed_endpoints,37725
+extractor,wire_length_um,600705

@@ -19,43 +19,37 @@ registers are in [doc/interface.rst](doc/interface.rst), the notes for the chip 
 
 ## Status
 
-The design is **signed off**: `make signoff NUM_CORES=8 ROUTE_CORES=12` of commit 0e2811b
-rebuilt every stage from the floorplan to the routed GDS, and `signoff run
-signoff/extractor.toml` (version 1.6d), in both modes (`func` and `shift`) at SS, TT and FF,
-ended in
-`SIGNOFF PASS extractor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
-The own checks and their bad-input tests passed in the same run. The pending list is empty. The
-ASAP7 kit has no antenna rules and no LVS deck, so signoff's LVS traces the GDS's metal to the
-cells' pins and extracts no devices, and the SRAM power and timing views are typical only, so
-power, IR drop and the paths through the macros are estimates.
+The design is **signed off** from a clean checkout: `make signoff NUM_CORES=8 ROUTE_CORES=12
+SIGNOFF_FLAGS=--record` of commit 834c8a3, in a fresh clone with an empty build folder, rebuilt
+every stage from synthesis to the routed GDS, and `signoff run signoff/extractor.toml`
+(version 1.6d), in both modes (`func` and `shift`) at SS, TT and FF, ended in
+`SIGNOFF PASS extractor: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`.
+The own checks and their bad-input tests passed in the same run, and `runs/signoff.csv` holds
+that run's figures, which is why the record check was not applicable. The lock check was not
+applicable in the clone, which lies away from the locked limits, and `signoff run --only lock`
+in the project passed against them (2 of 2). The pending list is empty. The figures below come from that run, the
+[closure run](runs/closure_run.rst). Later commits change only CI's checks and documents.
 
-Each run is recorded in [runs/](runs/runs.rst). The figures below come from that run, the third
-pass ([record](runs/macro_straps.rst)), which added M7 straps over the macros and halved the
-static drop. It ran in a copy of the release run's build folder, so synthesis, whose inputs had
-not changed, was not rerun. A fresh clone of that commit synthesizes the same netlist byte for
-byte. The last run from a clean checkout with an empty build folder is the release run of commit
-86160fc ([record](runs/release.rst)), before the straps, which reproduced the hand-off run
-exactly. Later commits change documents only.
+The ASAP7 kit has no antenna rules and no LVS deck, so signoff's LVS traces the GDS's metal to
+the cells' pins and extracts no devices, and the SRAM power and timing views are typical only,
+so power, IR drop and the paths through the macros are estimates.
 
 Open items, none of which signoff judges:
 
-- The testbench checks every macro access against the schedule, through the project's SRAM
-  model, which sign-off now uses in place of the kit's for every simulation
-  ([record](runs/schedule_check.rst)). The bench, coverage and mutants have run with it (30 of 30
-  mutants caught), but the netlist simulations and the power run of a whole sign-off have not.
-- The locked sign-off limits do not hold the frozen outline, so signoff does not judge it. The
-  own area check fails when the die or core leaves it.
-- The ECO stage's detailed route reworks the whole layout, about 50 minutes and 37 GB a round.
+- CI took 1,721 s beside a whole flow run, against the 20-minute aim. Its flow now stops at
+  global placement, which alone takes about 14 minutes in its two timing-driven passes
+  ([record](runs/ci_time.rst)).
+- The ECO stage's detailed route reworks the whole layout, about 30 minutes and 38 GB, although
+  it reroutes only the repaired nets' wires. The installed router routes every net that has a
+  guide, and narrowing the guides left violations or saved nothing
+  ([record](runs/eco_incremental.rst)).
 - The placement, clock-tree and global-route stages still read their constraints before any
   parasitics, so their port budgets count from a register picked without wires. The ECO stage,
   which repairs last, and the finish stage read the routed parasitics first.
-- `make signoff` of the present flow has not yet been run from a clean checkout. The third
-  pass rebuilt every stage but synthesis.
-- The M7 straps over the macros moved clock wires in the macro band to lower layers. The
-  core_clk insertion at SS rose from 321.8 to 330.1 ps (limit 350 ps), and setup at SS fell from
-  +5.0 to +2.1 ps.
-- The core_clk trunk runs north on M7 and east on M6 (99.5% of its wire), as the resistance-aware
-  layer assignment put it. The trunk check measures this, but no route guide forces it.
+- The core_clk trunk runs north on M7 and east on M6, as the resistance-aware layer assignment
+  put it. The trunk check measures this, but no route guide forces it.
+- The testbench's schedule check counts each macro's accesses by row and word, not by step, so a
+  read moved within its row would pass it ([record](runs/schedule_check.rst)).
 
 ## RTL freeze
 
@@ -68,19 +62,19 @@ change needs a reason from a report, a review finding or a failing test.
 
 | target (specification) | measured | run |
 |---|---|---|
-| four pixels accepted every cycle, no input stall | 4.0 pixels a cycle, 0 stall cycles over three back-to-back frames | sign-off goals, workload run |
-| core_clk 960 ps, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | +2.1 ps (u_pass1.well[0] to u_pass1.operand_low[73]), extracted | [third pass](runs/macro_straps.rst) |
-| fabric_clk 2.5 ns asynchronous, scan shift 100 MHz | met in both modes at SS, TT and FF | [third pass](runs/macro_straps.rst) |
-| hold at FF, 8 ps uncertainty | +8.0 ps (u_weight_table.active[479] to a scan input), both modes; +10.1 ps at the worst input port | [third pass](runs/macro_straps.rst) |
-| insertion delay ≤ 350 ps, skew ≤ 80 ps | 330.1 ps and 60.8 ps at SS, 231.7 ps and 47.7 ps at FF, over 8,197 clock pins in both modes | [third pass](runs/macro_straps.rst), `make checks` |
-| 2:1 outline at 53% starting utilization | core 307.152 × 153.360 µm (2.003), die 311.472 × 157.680 µm, 52.99% | [third pass](runs/macro_straps.rst) |
-| SLVT ≤ 25% of cells | 8.91% of 91,354 placed cells | [third pass](runs/macro_straps.rst), `make checks` |
-| signals through M7, M8 and M9 for power | signals M2 to M7, none above; grid on M1, M2, M5 to M9 | [third pass](runs/macro_straps.rst) |
-| sliced registers ≤ 2 µm from their slots | 1,536 registers, 0.000 µm after routing | [third pass](runs/macro_straps.rst), `make checks` |
-| static IR drop ≤ 3% | VDD 1.11%, VSS 1.37% (estimate: typical-only SRAM models) | [third pass](runs/macro_straps.rst) |
-| cells (planned 71,116 + 1,259 a phase synthesized, ceiling 100,000) | 82,447 synthesized at PHASES = 9, 91,354 placed with the clock tree and repair, and 5,192 tap cells besides | [planned size](runs/planned_size.rst) (synthesized), [third pass](runs/macro_straps.rst) (placed) |
-| coverage ≥ 90% of lines and branches | 99.66% and 99.54% | sign-off coverage |
-| mutants ≥ 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | [schedule check](runs/schedule_check.rst) |
+| four pixels accepted every cycle, no input stall | 4.0 pixels a cycle, 0 stall cycles over three back-to-back frames | sign-off goals, [closure run](runs/closure_run.rst) |
+| core_clk 960 ps, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | +7.4 ps (u_pass2.well[0] to u_pass2.stream[352]), extracted | [closure run](runs/closure_run.rst) |
+| fabric_clk 2.5 ns asynchronous, scan shift 100 MHz | met in both modes at SS, TT and FF, every one of the 8,275 registers clocked in the shift mode | [closure run](runs/closure_run.rst), `make checks` |
+| hold at FF, 8 ps uncertainty | +6.0 ps (u_pass1.pair_sum[55] to u_pass1.stream[617]), both modes | [closure run](runs/closure_run.rst) |
+| insertion delay ≤ 350 ps, skew ≤ 80 ps | 321.8 ps and 43.2 ps at SS, 229.3 ps and 36.7 ps at FF, over 8,197 clock pins in both modes | [closure run](runs/closure_run.rst), `make checks` |
+| 2:1 outline at 53% starting utilization | core 307.152 × 153.360 µm (2.003), die 311.472 × 157.680 µm (49,112.9 µm², the limits' goal), 52.99% | [closure run](runs/closure_run.rst) |
+| SLVT ≤ 25% of cells | 9.54% of 91,933 placed cells | [closure run](runs/closure_run.rst), `make checks` |
+| signals through M7, M8 and M9 for power | signals M2 to M7, none above; grid on M1, M2, M5 to M9 | [closure run](runs/closure_run.rst) |
+| sliced registers ≤ 2 µm from their slots | 1,536 registers, 0.000 µm after routing | [closure run](runs/closure_run.rst), `make checks` |
+| static IR drop ≤ 3% | VDD 1.16%, VSS 1.50% (estimate: typical-only SRAM models) | [closure run](runs/closure_run.rst) |
+| cells (planned 71,116 + 1,259 a phase synthesized, ceiling 100,000) | 82,447 synthesized at PHASES = 9, 91,933 placed with the clock tree and repair, and 5,192 tap cells besides | [planned size](runs/planned_size.rst), [closure run](runs/closure_run.rst) |
+| coverage ≥ 90% of lines and branches | 99.66% and 99.54% | [closure run](runs/closure_run.rst) |
+| mutants ≥ 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | [closure run](runs/closure_run.rst), [schedule check](runs/schedule_check.rst) |
 
 ## Building and testing
 
@@ -103,8 +97,7 @@ ASAP7 platform under `$FLOW_HOME`. `build/` is the build folder.
 | `make cases` | regenerates tests/cases from the reference model |
 
 `NUM_CORES` (default 4) sets the thread count of every stage, and `ROUTE_CORES` (default 12)
-that of detailed routing. A stage reruns when the content of its inputs changes. With
-`NUM_CORES=8`, `make gds` took 2 hours 52 minutes, most of it in the two detailed routes, with a
-peak of 37 GB in the ECO stage; the whole `signoff run` took another 41 minutes at `-j 8`, the own
-checks and their tests 16, and `make views` about ten minutes at two threads (seven sessions, each
-reading the final database).
+that of detailed routing. A stage reruns when the content of its inputs changes. In the closure
+run, with `NUM_CORES=8`, `make gds` took 3 hours 17 minutes, most of it in the two detailed
+routes, with a peak of 38 GB in the ECO stage, and the whole `signoff run` took another
+47 minutes at `-j 8` ([record](runs/closure_run.rst)).
