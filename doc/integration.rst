@@ -169,8 +169,9 @@ on the port would leave every gated register unclocked. With the port free, ever
 passes the clock as it does in shift, all 8,275 registers are clocked, and ``scan_en`` gets setup
 and hold arcs at the clock gates against both clocks. Hold ``scan_en`` at 1 by case analysis at
 the top in shift, on the port of the block's model or on the scan flops' SE pins in a flat run.
-The shift models are written from these constraints, and differ from the functional ones only in
-the ``scan_en`` arcs.
+The shift models are written from these constraints. In the closure run's views they differ from
+the functional ones in the ``scan_en`` arcs, and elsewhere only in the clock ports' latency and one
+arc of ``record_tvalid`` at FF, each by less than 0.01 ps.
 
 .. table:: ``scan_en`` arcs in the shift models of the closure run (rise, ps)
 

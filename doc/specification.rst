@@ -856,8 +856,8 @@ cells between the write column and the pins, never by skewing the macro clock. S
 most 25% of all cells, and LVT is the default.
 
 The built trunk has three BUFx16f SLVT root buffers instead of four stages. Each clock gate is
-split into local copies of at most 16 flops, because copies of 20 to 24 flops were up to 10 ps
-slower and set the latest sinks. The routed tree measured 321.8 ps of insertion delay and 43.2 ps
+split into local copies of at most 16 flops, because copies of 20 to 24 flops were about 8 ps
+slower on average than copies of 12 to 16 and gave the latest gate outputs. The routed tree measured 321.8 ps of insertion delay and 43.2 ps
 of skew at SS in the closure run (330.1 ps and 60.8 ps with copies of 24 in the third pass).
 
 

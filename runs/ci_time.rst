@@ -58,7 +58,8 @@ In the run of 4898b45 the full placement still ran, because the scan shift check
 test read the stitched placement. Commit 23da2e5 gave that test its own stitched copy of the
 global placement, which takes 10 s, and the run of 23da2e5 stopped at global placement.
 
-Global placement alone took 841 to 1,099 s in these runs beside other jobs, most of it in its
-two timing-driven passes, which repair the design on the estimated wires. It is the flow's own
-placement and is kept as it is, so CI stays above the 20-minute aim. The run of 23da2e5 was not
-repeated on an idle machine.
+Global placement alone took 915 and 1,099 s in these CI runs beside other jobs, and 841 s in the
+closure run itself. It runs two timing-driven passes that repair the design on the estimated
+wires, but how its time divides between them and the placement was not measured. It is the
+flow's own placement and is kept as it is, so CI stays above the 20-minute aim. The run of
+23da2e5 was not repeated on an idle machine.

@@ -101,8 +101,9 @@ A second probe read the clock-to-output delay of all 470 gate copies at SS on th
      - 69
      - 33.2 / 39.6 / 45.2
 
-The gates' clock inputs arrive within 248 to 282 ps, and the latest sinks (u_pass1.record_stream,
-330.1 ps) and the worst launch sit behind copies of 24 flops. The tree builder balances the
+The gates' clock inputs arrive within 248 to 282 ps, and their outputs up to 324.1 ps. The eight
+latest gate outputs all belong to copies of 23 or 24 flops, and the worst launch sits behind a
+copy of 24. The tree builder balances the
 gates' clock inputs, not what lies below them, so the slow heavy copies add directly to the
 insertion delay and to the skew.
 
@@ -110,7 +111,7 @@ Change
 ------
 
 ``flow/cts.tcl`` splits each clock gate into copies of at most 16 flops within 30 um, in place of
-24. The split halves a group until it fits, so the copies now hold 8 to 16 flops. Keeping M7
+24. The split halves a group until it holds at most 16 flops within 30 um. Keeping M7
 tracks free over the macro channels and guiding the channel branches were not pursued, since
 neither branch of the worst path runs there.
 
@@ -141,6 +142,12 @@ The clock-tree repair and global route were rerun on the third pass's scan-stitc
    * - global route usage, overflow
      - 19.93%, none
      - 20.38%, none
+   * - after repair on the global route, setup WNS, hold WNS at FF (ps)
+     - +4.7, +0.6
+     - +3.8, +1.7
+
+At global route the change was not yet a clear gain in setup. It was taken on the clock-tree
+figures and carried into the closure run, which judged it on the routed layout.
 
 Those probes ran on the third pass's placement. The closure run rebuilt every stage with the
 change (`closure run <closure_run.rst>`_), and its extracted layout compares with the third pass

@@ -29,9 +29,9 @@ Result
            note: static, with ideal supplies: VDD over its 14 pin shapes on M9; VSS over its 15 pin shapes on M9
    PASS  mutants      2 of 2 items passed, 1748 s
 
-Every stage printed its slack lines::
+Every stage printed its slack lines (placement with ideal clocks)::
 
-    Place: setup_wns_ps 6.2 (ideal clocks)
+    Place: setup_wns_ps 6.2
     Repair: after legalization setup WNS -3.8 ps TNS -3.8 ps, hold WNS 8.7 ps TNS 0.0 ps
     Route: after global route setup WNS -41.7 ps TNS -4378.5 ps, hold WNS 7.0 ps TNS 0.0 ps
     Route: after repair on the global route setup WNS 4.9 ps TNS 0.0 ps, hold WNS 5.4 ps TNS 0.0 ps

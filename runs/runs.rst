@@ -229,7 +229,7 @@ Placement figures use ideal clocks. Area is the standard-cell area, macros exclu
      - 
      - `clock gates <clock_gates.rst>`_
    * - ECO with guides on the touched nets and their neighbours
-     - 730ff88 (probe option, removed)
+     - 6564e96 with an uncommitted probe option
      - ECO detailed route (stopped)
      - +5.3 (after repair)
      - 0
@@ -241,6 +241,16 @@ Placement figures use ideal clocks. Area is the standard-cell area, macros exclu
    * - CI in a fresh clone, flow to global placement
      - 4898b45
      - global placement (and placement)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `CI time <ci_time.rst>`_
+   * - CI in a fresh clone, flow stopped at global placement
+     - 23da2e5
+     - global placement
      - 
      - 
      - 

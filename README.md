@@ -37,10 +37,10 @@ so power, IR drop and the paths through the macros are estimates.
 Open items, none of which signoff judges:
 
 - CI took 1,721 s beside a whole flow run, against the 20-minute aim. Its flow now stops at
-  global placement, which alone takes about 14 minutes in its two timing-driven passes
-  ([record](runs/ci_time.rst)).
-- The ECO stage's detailed route reworks the whole layout, about 30 minutes and 38 GB, although
-  it reroutes only the repaired nets' wires. The installed router routes every net that has a
+  global placement, which alone took 915 and 1,099 s in the two CI runs. Which part of it takes
+  the time was not measured, and CI was not timed on an idle machine ([record](runs/ci_time.rst)).
+- The ECO stage's detailed route reworks the whole layout, about 30 minutes and 38 GB (2,961 s
+  for the whole stage in the closure run), although only the repaired nets' wires were removed. The installed router routes every net that has a
   guide, and narrowing the guides left violations or saved nothing
   ([record](runs/eco_incremental.rst)).
 - The placement, clock-tree and global-route stages still read their constraints before any
