@@ -23,7 +23,7 @@ CONSTRAINTS := constraints/func.sdc /opt/signoff/sdc.tcl
 .PHONY: all synth floorplan scanswap slice place image check-floorplan check-floorplan-test \
 	cases bench early ci ci-steps gpl clean-flow FORCE stitch cts route eco final gds checks check-tests \
 	check-slots check-area check-clock scan-shift scan-shift-test reset-check reset-check-test \
-	model-test function signoff picture picture-routed views check-views check-tests-final check-trunk
+	model-test function signoff picture picture-routed views port-margins check-views check-tests-final check-trunk
 
 all: place
 
@@ -252,6 +252,24 @@ $(VIEWS)/slots.tsv: $(BUILD)/slots.tsv
 	cp $< $@
 
 views: $(VIEW_FILES)
+
+# Port margins, timed flat from the views
+# One session a corner and mode, as the top would time the block from its netlist, parasitics
+# and constraints. The table is a report: it judges nothing.
+PORT_RUNS := slow_func fast_func slow_shift fast_shift
+port-margins: $(VIEWS)/extractor.v $(VIEWS)/extractor.spef $(VIEW_SDCS)
+	@mkdir -p $(LOGS)
+	@for run in $(PORT_RUNS); do \
+		env VIEW_DIR=$(VIEWS) VIEW_CORNER=$${run%_*} VIEW_MODE=$${run#*_} $(OPENROAD) flow/port_margins.tcl \
+			> $(LOGS)/port_margins_$$run.log 2>&1 & \
+	done; status=0; for run in $(PORT_RUNS); do wait -n || status=1; done; \
+	for run in $(PORT_RUNS); do grep -q "^PORTS DONE" $(LOGS)/port_margins_$$run.log \
+		|| { grep "^PORTS ERROR" $(LOGS)/port_margins_$$run.log; echo "port margins: $$run failed, see $(LOGS)/port_margins_$$run.log"; status=1; }; done; \
+	[ $$status -eq 0 ] || exit 1; \
+	{ printf "corner\tmode\tports\tdirection\tsetup_ps\thold_ps\n"; \
+	  for run in $(PORT_RUNS); do grep -P "^PORTS\t" $(LOGS)/port_margins_$$run.log | cut -f2-; done; } > $(VIEWS)/port_margins.tsv
+	@grep -P "\tblock\t" $(VIEWS)/port_margins.tsv
+	@echo "Port margins: $(VIEWS)/port_margins.tsv"
 
 check-views: $(VIEW_FILES)
 	@echo "Check views"

@@ -134,11 +134,42 @@ ends at a two-edge synchronizer in its own domain and has no hold check. ``scan_
 ``test_mode`` have no arcs in the functional models, because the mode holds them at 0, and
 ``test_mode`` has none in the shift models.
 
-At FF the narrowest hold margin at an input port was 10.1 ps (``scan_in[0]``) and 11.2 ps on
-AHB-Lite in the third pass, against a BUFx2 driver with no minimum input delay, and it was not
-read again in the closure run, whose hold margin inside the block is 6.0 ps. The
-top's flat timing can read a block's inner hold a few picoseconds worse than the block alone, so
-time hold flat with the netlist and parasitics before you add skew at the block's clock pins.
+The budgets' reference is the mean clock arrival at the block's registers of the port's clock,
+as the specification's Timing budgets set it: in the block's constraints each input and output
+delay is given with ``-reference_pin`` on the clock pin of the register whose arrival is nearest
+that mean. The written constraints (``extractor_func.sdc``) name those registers, so a flat run
+at the top uses the same reference.
+
+.. table:: Port margins from the views of the closure run, function mode (worst over each bus, ps)
+
+   ======================================  ========  =======  ========  =======
+   ports                                   SS setup  SS hold  FF setup  FF hold
+   ======================================  ========  =======  ========  =======
+   ``pixel_tdata``, tlast, tuser           171.0     85.8     324.5     33.8
+   ``pixel_tvalid``                        58.7      59.6     246.0     23.1
+   ``pixel_tready`` (out)                  239.1     193.4    389.3     101.5
+   ``record_tdata``, tlast, tuser          66.9      52.4     233.7     24.6
+   ``record_tvalid``                       17.7      74.0     186.8     29.4
+   ``record_tready`` (out)                 234.5     189.4    383.9     102.4
+   ``intensity_tready``                    45.0      79.1     212.8     38.6
+   ``intensity_*`` (out)                   209.6     93.4     371.9     45.4
+   AHB-Lite inputs (``h*``)                852.5     35.8     1021.1    12.0
+   AHB-Lite outputs                        757.3     97.3     971.8     46.8
+   ``scan_in`` (in)                        362.4     45.6     494.1     12.6
+   ``scan_out`` (out)                      452.9     99.2     530.0     46.5
+   ``core_rst_n``, ``fabric_rst_n``        621.7     none     731.9     none
+   ======================================  ========  =======  ========  =======
+
+``make port-margins`` wrote these figures (``build/views/port_margins.tsv``) by timing the block
+flat from ``extractor.v``, ``extractor.spef`` and each mode's written constraints, with one corner
+loaded a session, against a BUFx2 driver and no minimum input delay. The same runs gave the
+block's worst setup slack at SS as +7.4 ps and its worst hold slack at FF as +6.0 ps, sign-off's
+figures for the closure run. The narrowest hold margins at the ports are ``hwdata`` (12.0 ps) and
+``scan_in`` (12.6 ps) at FF. In the shift mode every port but the resets has more than 6 ns of
+setup margin, the resets keep their one-period bound, the hold margins are those of the function
+mode, and ``scan_en`` has 108.4 ps of hold at SS and 63.3 ps at FF. The top's flat timing can
+read a block's inner hold a few picoseconds worse than the block alone, so time hold flat with
+the netlist and parasitics before you add skew at the block's clock pins.
 
 Scan
 ----
@@ -209,11 +240,45 @@ It runs on the scan-swapped floorplan, before global placement. No sliced regist
 2 um from its slot in the routed database, and the slot check read 0.000 um. If you reroute the
 block, keep those registers fixed, or run the slot check again.
 
-Limitations
------------
+Rebuilding the views
+--------------------
 
+Every view is rebuilt from a checkout with ``make views`` (add ``NUM_CORES=8`` to match the
+closure run's thread count), which first builds every stage that it lacks, from synthesis to the
+filled GDS. Each stage is redone only when the content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - view
+     - made by
+   * - ``extractor.gds``
+     - a copy of ``build/flow/6_final.gds``, which ``flow/gds.tcl`` streams from the final DEF
+       through ``flow/gds.py`` (``make gds``)
+   * - ``extractor.lef``
+     - ``flow/views.tcl`` with ``VIEW=lef``
+   * - ``extractor_{slow,fast}_{func,shift}.lib``
+     - ``flow/views.tcl`` with ``VIEW=liberty``, ``VIEW_CORNER`` and ``VIEW_MODE``, one session
+       each; the model's own constraints are written beside it as ``*_model.sdc``
+   * - ``extractor_{func,shift}.sdc``
+     - ``flow/views.tcl`` with ``VIEW=sdc`` and ``VIEW_MODE``
+   * - ``extractor.v``, ``extractor.spef``
+     - copies of ``build/flow/6_final.v`` and ``6_final.spef``, both written by the finish stage
+       (``flow/finish.tcl``)
+   * - ``slice.tcl``, ``slots.tsv``
+     - a copy of ``flow/slice.tcl``, and the slot table that it wrote in the slice stage
+
+``make check-views`` reads the views back and holds them to the final layout, and
+``make port-margins`` times them flat. To rebuild only the views from an existing final
+database, delete ``build/views`` and run ``make views`` again: the layout is not touched.
+
+Estimates and limitations
+-------------------------
+
+- The SRAMs' timing and power views are typical only. The constraints derate the macros'
+  cells by 10% instead of 5% at both corners, so every path that starts or ends at a macro pin is
+  an estimate, as are the block's power (84.4 mW at SS) and its static drop.
 - One set of RC rules serves both corners, so the SPEF is the same at SS and FF.
-- The SRAMs' timing and power views are typical only. The models derate the macros by 10%
-  instead of 5%.
 - The kit has no LVS deck, so the layout's metal was traced to the cells' pins and no devices
   were extracted.

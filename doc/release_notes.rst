@@ -1,0 +1,70 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is the extractor at PHASES = 9 as built by the flow of commit 834c8a3, from the RTL
+frozen at commit a23324b. The layout, netlist, parasitics and views are those of the closure run
+(``make signoff`` of 834c8a3 in a fresh clone with an empty build folder), and its release
+sign-off (``signoff run signoff/extractor.toml --release``) ran on that build. The run records
+are ``runs/closure_run.rst`` and ``runs/release_1_0.rst``.
+
+What changed since RTL freeze
+-----------------------------
+
+The RTL, the testbench's stimulus and the reference model are unchanged since a23324b. Every
+change below is in the constraints, the flow, the checks or the documents.
+
+Layout and timing
+
+- Every SRAM macro has its own M7 straps. Static drop at sign-off fell from 2.09% to 1.11% on
+  VDD and from 2.77% to 1.37% on VSS (``runs/macro_straps.rst``), and read 1.16% and 1.50% in
+  the closure run.
+- Clock gates are split into local copies of at most 16 flops, in place of 24. Against the
+  third pass, skew at SS fell from 60.8 to 43.2 ps, insertion delay from 330.1 to 321.8 ps, and
+  worst setup at SS rose from +2.1 to +7.4 ps (``runs/clock_gates.rst``).
+- The ECO stage reads the routed parasitics before the constraints, so that its port budgets
+  count from the register that the wired clock tree picks. Hold at FF at sign-off rose from
+  +1.5 to +7.7 ps (``runs/handoff.rst``), and read +6.0 ps in the closure run.
+- The finish stage reads the final SPEF back before its report.
+- Global placement is a stage of its own (``make gpl``, database ``3_gpl.odb``), where CI's flow
+  stops.
+
+Constraints
+
+- The shift mode holds the SE pins of the scan flops at 1 and leaves the ``scan_en`` port free,
+  so that every clock gate passes the clock. All 8,275 registers are clocked in both modes.
+- The outline is frozen at the locked goal of at most 49,113 um2 (49,112.9 um2 built).
+
+Views and checks
+
+- ``make views`` writes the hand-off views (GDS, abstract LEF, SS and FF models of both modes,
+  netlist, SPEF, both modes' constraints, slice script and slot table), each model in a session
+  with one corner loaded and from constraints without input drivers. ``make check-views`` holds
+  them to the layout.
+- ``make port-margins`` times the block flat from its netlist, SPEF and constraints, one corner
+  and mode a session, and tabulates the margin of every port bus.
+- The testbench checks every macro's chip and write enables against the access schedule of the
+  specification, through the project's SRAM model, which sign-off's simulations also use.
+  Mutants caught: 30 of 30 (26 before).
+- The clock check counts the registers that each mode clocks and fails on an unclocked one.
+- The floorplan check judges the keep-outs on a legalized copy of the global placement.
+- Each stage is redone when the content of its inputs changes, through content stamps.
+
+Documents
+
+- The planned size is 71,116 fixed cells and 1,259 a phase, from synthesis by unit.
+- The integration notes give the pin table, blockages, clock latency, port margins, the static
+  drop left to the top, scan and reset handling in shift and capture, and how to rebuild each
+  view.
+
+Known limitations
+-----------------
+
+- The SRAM views are typical only, so power, static drop and every path through a macro are
+  estimates. The macros are derated by 10% instead of 5%.
+- The kit has no LVS deck and no antenna rules: sign-off's LVS traces the layout's metal to the
+  cells' pins, and no antenna check is made.
+- One set of RC rules serves both corners, so one SPEF serves SS and FF.
+- ``test_mode`` is read by no logic in this release.
