@@ -198,7 +198,12 @@ $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
 final: $(BUILD)/6_final.odb
 
 # GDS from the final DEF with the platform's layer map
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.tcl flow/gds.py
+# Stamped on content like the stages, so that a fresh checkout over a built folder does not
+# stream the GDS again. The GDS carries its write date, so a new stream differs in that alone.
+$(BUILD)/6_gds.stamp: $(BUILD)/6_final.odb FORCE
+	$(call stamp,$@,$(BUILD)/6_final.def flow/gds.tcl flow/gds.py $(SETTINGS),openroad -version; $(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)')
+
+$(BUILD)/6_final.gds: $(BUILD)/6_gds.stamp
 	$(call run,6_gds,$(OPENROAD) flow/gds.tcl)
 
 gds: $(BUILD)/6_final.gds
