@@ -11,7 +11,9 @@ Views
 
 ``make views`` writes every view into ``build/views`` from the final database, and
 ``make check-views`` reads them back and holds them to the layout. Both are part of
-``make signoff``.
+``make signoff``. ``make port-margins`` times the block flat from the views (see Timing
+budgets). Release 1.0's views come from the closure run's build, and the release record
+(Release 1.0: release sign-off, hand-off views and a new user's walk) lists each file with its size and what it was checked against.
 
 .. list-table::
    :header-rows: 1

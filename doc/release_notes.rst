@@ -8,7 +8,8 @@ Release 1.0 is the extractor at PHASES = 9 as built by the flow of commit 834c8a
 frozen at commit a23324b. The layout, netlist, parasitics and views are those of the closure run
 (``make signoff`` of 834c8a3 in a fresh clone with an empty build folder), and its release
 sign-off (``signoff run signoff/extractor.toml --release``) ran on that build. The run records
-are ``runs/closure_run.rst`` and ``runs/release_1_0.rst``.
+are `Closure run <../runs/closure_run.rst>`_ and
+`Release 1.0 <../runs/release_1_0.rst>`_.
 
 What changed since RTL freeze
 -----------------------------
@@ -19,14 +20,14 @@ change below is in the constraints, the flow, the checks or the documents.
 Layout and timing
 
 - Every SRAM macro has its own M7 straps. Static drop at sign-off fell from 2.09% to 1.11% on
-  VDD and from 2.77% to 1.37% on VSS (``runs/macro_straps.rst``), and read 1.16% and 1.50% in
+  VDD and from 2.77% to 1.37% on VSS (`Third pass: M7 straps over the macros <../runs/macro_straps.rst>`_), and read 1.16% and 1.50% in
   the closure run.
 - Clock gates are split into local copies of at most 16 flops, in place of 24. Against the
   third pass, skew at SS fell from 60.8 to 43.2 ps, insertion delay from 330.1 to 321.8 ps, and
-  worst setup at SS rose from +2.1 to +7.4 ps (``runs/clock_gates.rst``).
+  worst setup at SS rose from +2.1 to +7.4 ps (`Clock gate copies of 16 flops <../runs/clock_gates.rst>`_).
 - The ECO stage reads the routed parasitics before the constraints, so that its port budgets
   count from the register that the wired clock tree picks. Hold at FF at sign-off rose from
-  +1.5 to +7.7 ps (``runs/handoff.rst``), and read +6.0 ps in the closure run.
+  +1.5 to +7.7 ps (`Hand-off views <../runs/handoff.rst>`_), and read +6.0 ps in the closure run.
 - The finish stage reads the final SPEF back before its report.
 - Global placement is a stage of its own (``make gpl``, database ``3_gpl.odb``), where CI's flow
   stops.

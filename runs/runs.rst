@@ -268,3 +268,23 @@ Placement figures use ideal clocks. Area is the standard-cell area, macros exclu
      - 0
      - 11,392.8
      - `closure run <closure_run.rst>`_
+   * - release 1.0 sign-off (--release) on the closure run's build
+     - 17bc678 (build of 834c8a3)
+     - sign-off, own checks, views
+     - +7.4
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 11,392.8
+     - `release 1.0 <release_1_0.rst>`_
+   * - make ci in a fresh clone with an empty HOME
+     - 433df7b
+     - global placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `release 1.0 <release_1_0.rst>`_, `CI time <ci_time.rst>`_

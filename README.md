@@ -1,5 +1,50 @@
 # Cluster intensity extractor
 
+LESCAR-CIE, the cluster intensity extractor with neighbour deconvolution, is one flat ASAP7 block
+of a sequencer's image-analysis ASIC, closed at 960 ps.
+
+## Release 1.0
+
+Release 1.0 is **signed off**. Its layout and views are the build of the closure run: `make
+signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_FLAGS=--record` of commit **834c8a3** (RTL of
+a23324b) in a fresh clone with an empty build folder, which rebuilt every stage from synthesis
+to the routed GDS ([closure run](runs/closure_run.rst)). On that build, at commit 17bc678,
+whose later commits change no stage input, the release sign-off
+
+    signoff run signoff/extractor.toml --release
+
+(signoff 1.6d, both modes at SS, TT and FF) ended in
+`SIGNOFF PASS extractor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`,
+in 2,575 s, with nothing pending ([release 1.0](runs/release_1_0.rst)). Its figures equal the
+closure run's. The own checks and `make check-views` passed on the same build, and the hand-off
+views are listed with their sizes and checks in the same record. The changes since RTL freeze
+are in the [release notes](doc/release_notes.rst).
+
+Not applicable, as signoff gives it: nothing is frozen, the ASAP7 kit has no antenna rules, no
+rebuilt view or hardened block is listed, and no fault is listed. The kit has no LVS deck either,
+so signoff's LVS traces the GDS's metal to the cells' pins and extracts no devices, and the SRAM
+power and timing views are typical only, so power, IR drop and the paths through the macros are
+estimates.
+
+Open items, none of which signoff judges:
+
+- CI took 1,345 s in a fresh clone with an empty HOME, beside the release sign-off, against the
+  20-minute aim. Global placement alone took 780 s of it. CI was not timed on an idle machine
+  ([CI time](runs/ci_time.rst), [release 1.0](runs/release_1_0.rst)).
+- The ECO stage's detailed route reworks the whole layout, about 30 minutes and 38 GB (2,961 s
+  for the whole stage in the closure run), although only the repaired nets' wires are removed.
+  The installed router routes every net that has a guide, and narrowing the guides left
+  violations or saved nothing ([record](runs/eco_incremental.rst)).
+- The placement, clock-tree and global-route stages still read their constraints before any
+  parasitics, so their port budgets count from a register picked without wires. The ECO stage,
+  which repairs last, and the finish stage read the routed parasitics first.
+- The core_clk trunk runs north on M7 and east on M6, as the resistance-aware layer assignment
+  put it. The trunk check measures this, but no route guide forces it.
+- The testbench's schedule check counts each macro's accesses by row and word, not by step, so a
+  read moved within its row would pass it ([record](runs/schedule_check.rst)).
+
+## The block
+
 LESCAR-CIE is the cluster intensity extractor with neighbour deconvolution: one block of a
 sequencer's image-analysis ASIC, built flat in ASAP7 at 960 ps (1.042 GHz). It takes a
 2,048-pixel strip of one color channel, four 12-bit pixels and one well record every cycle,
@@ -17,40 +62,6 @@ registers are in [doc/interface.rst](doc/interface.rst), the notes for the chip 
 [doc/integration.rst](doc/integration.rst), and the review findings in
 [doc/design_review.rst](doc/design_review.rst). Runs are recorded in [runs/](runs/runs.rst).
 
-## Status
-
-The design is **signed off** from a clean checkout: `make signoff NUM_CORES=8 ROUTE_CORES=12
-SIGNOFF_FLAGS=--record` of commit 834c8a3, in a fresh clone with an empty build folder, rebuilt
-every stage from synthesis to the routed GDS, and `signoff run signoff/extractor.toml`
-(version 1.6d), in both modes (`func` and `shift`) at SS, TT and FF, ended in
-`SIGNOFF PASS extractor: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`.
-The own checks and their bad-input tests passed in the same run, and `runs/signoff.csv` holds
-that run's figures, which is why the record check was not applicable. The lock check was not
-applicable in the clone, which lies away from the locked limits, and `signoff run --only lock`
-in the project passed against them (2 of 2). The pending list is empty. The figures below come from that run, the
-[closure run](runs/closure_run.rst). Later commits change only CI's checks and documents.
-
-The ASAP7 kit has no antenna rules and no LVS deck, so signoff's LVS traces the GDS's metal to
-the cells' pins and extracts no devices, and the SRAM power and timing views are typical only,
-so power, IR drop and the paths through the macros are estimates.
-
-Open items, none of which signoff judges:
-
-- CI took 1,721 s beside a whole flow run, against the 20-minute aim. Its flow now stops at
-  global placement, which alone took 915 and 1,099 s in the two CI runs. Which part of it takes
-  the time was not measured, and CI was not timed on an idle machine ([record](runs/ci_time.rst)).
-- The ECO stage's detailed route reworks the whole layout, about 30 minutes and 38 GB (2,961 s
-  for the whole stage in the closure run), although only the repaired nets' wires were removed. The installed router routes every net that has a
-  guide, and narrowing the guides left violations or saved nothing
-  ([record](runs/eco_incremental.rst)).
-- The placement, clock-tree and global-route stages still read their constraints before any
-  parasitics, so their port budgets count from a register picked without wires. The ECO stage,
-  which repairs last, and the finish stage read the routed parasitics first.
-- The core_clk trunk runs north on M7 and east on M6, as the resistance-aware layer assignment
-  put it. The trunk check measures this, but no route guide forces it.
-- The testbench's schedule check counts each macro's accesses by row and word, not by step, so a
-  read moved within its row would pass it ([record](runs/schedule_check.rst)).
-
 ## RTL freeze
 
 The RTL is frozen at commit a23324b. Its synthesized cells take 9,560.5 µm² and the macros'
@@ -60,28 +71,35 @@ change needs a reason from a report, a review finding or a failing test.
 
 ## Targets and measured results
 
+Every figure below comes from the [release 1.0](runs/release_1_0.rst) runs on the closure run's build: the release
+sign-off, and `make checks` of 17bc678 on the same build. Each equals the closure run's. The tap
+count was read in the third pass and is set by the floorplan.
+
 | target (specification) | measured | run |
 |---|---|---|
-| four pixels accepted every cycle, no input stall | 4.0 pixels a cycle, 0 stall cycles over three back-to-back frames | sign-off goals, [closure run](runs/closure_run.rst) |
-| core_clk 960 ps, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | +7.4 ps (u_pass2.well[0] to u_pass2.stream[352]), extracted | [closure run](runs/closure_run.rst) |
-| fabric_clk 2.5 ns asynchronous, scan shift 100 MHz | met in both modes at SS, TT and FF, every one of the 8,275 registers clocked in the shift mode | [closure run](runs/closure_run.rst), `make checks` |
-| hold at FF, 8 ps uncertainty | +6.0 ps (u_pass1.pair_sum[55] to u_pass1.stream[617]), both modes | [closure run](runs/closure_run.rst) |
-| insertion delay ≤ 350 ps, skew ≤ 80 ps | 321.8 ps and 43.2 ps at SS, 229.3 ps and 36.7 ps at FF, over 8,197 clock pins in both modes | [closure run](runs/closure_run.rst), `make checks` |
-| 2:1 outline at 53% starting utilization | core 307.152 × 153.360 µm (2.003), die 311.472 × 157.680 µm (49,112.9 µm², the limits' goal), 52.99% | [closure run](runs/closure_run.rst) |
-| SLVT ≤ 25% of cells | 9.54% of 91,933 placed cells | [closure run](runs/closure_run.rst), `make checks` |
-| signals through M7, M8 and M9 for power | signals M2 to M7, none above; grid on M1, M2, M5 to M9 | [closure run](runs/closure_run.rst) |
-| sliced registers ≤ 2 µm from their slots | 1,536 registers, 0.000 µm after routing | [closure run](runs/closure_run.rst), `make checks` |
-| static IR drop ≤ 3% | VDD 1.16%, VSS 1.50% (estimate: typical-only SRAM models) | [closure run](runs/closure_run.rst) |
-| cells (planned 71,116 + 1,259 a phase synthesized, ceiling 100,000) | 82,447 synthesized at PHASES = 9, 91,933 placed with the clock tree and repair, and 5,192 tap cells besides | [planned size](runs/planned_size.rst), [closure run](runs/closure_run.rst) |
-| coverage ≥ 90% of lines and branches | 99.66% and 99.54% | [closure run](runs/closure_run.rst) |
-| mutants ≥ 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | [closure run](runs/closure_run.rst), [schedule check](runs/schedule_check.rst) |
+| four pixels accepted every cycle, no input stall | 4.0 pixels a cycle, 0 stall cycles over three back-to-back frames | release sign-off (goals) |
+| core_clk 960 ps, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | +7.4 ps (u_pass2.well[0] to u_pass2.stream[352]), extracted | release sign-off; `make port-margins` gives the same from the views |
+| fabric_clk 2.5 ns asynchronous, scan shift 100 MHz | met in both modes at SS, TT and FF, every one of the 8,275 registers clocked in the shift mode | release sign-off, `make checks` |
+| hold at FF, 8 ps uncertainty | +6.0 ps (u_pass1.pair_sum[55] to u_pass1.stream[617]), both modes | release sign-off |
+| insertion delay ≤ 350 ps, skew ≤ 80 ps | 321.8 ps and 43.2 ps at SS, 229.3 ps and 36.7 ps at FF, over 8,197 clock pins in both modes | `make checks` (the own clock check) |
+| 2:1 outline at 53% starting utilization | core 307.152 × 153.360 µm (2.003), die 311.472 × 157.680 µm (49,112.9 µm², the limits' goal), 52.99% | release sign-off (goals), `make checks` |
+| SLVT ≤ 25% of cells | 9.54% of 91,933 placed cells | `make checks` (the own area check) |
+| signals through M7, M8 and M9 for power | signals M2 to M7, none above; grid on M1, M2, M5 to M9 | release sign-off |
+| sliced registers ≤ 2 µm from their slots | 1,536 registers, 0.000 µm after routing | `make checks` (the own slot check) |
+| static IR drop ≤ 3% | VDD 1.16%, VSS 1.50% (estimate: typical-only SRAM models) | release sign-off |
+| cells (planned 71,116 + 1,259 a phase synthesized, ceiling 100,000) | 82,447 synthesized at PHASES = 9, 91,933 placed with the clock tree and repair, and 5,192 tap cells besides | [planned size](runs/planned_size.rst), release sign-off; taps from the third pass |
+| coverage ≥ 90% of lines and branches | 99.66% and 99.54% | release sign-off |
+| mutants ≥ 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | release sign-off, [schedule check](runs/schedule_check.rst) |
 
 ## Building and testing
 
 The tools are the machine's: `signoff` (the project's sign-off, which must be installed and is
 never wrapped or copied here), Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog 13,
 KLayout's Python module (`$PYTHON_EXE`), Python 3.11, ImageMagick for `make picture`, and the
-ASAP7 platform under `$FLOW_HOME`. `build/` is the build folder.
+ASAP7 platform under `$FLOW_HOME`. `build/` is the build folder: make it a link to a folder
+outside the checkout (for example `ln -s /var/cache/extractor-build build`) to keep a build
+across checkouts. A stage is redone only when its inputs' content changes, so a fresh checkout
+over a built folder rebuilds nothing.
 
 | command | what it does |
 |---|---|
@@ -90,6 +108,7 @@ ASAP7 platform under `$FLOW_HOME`. `build/` is the build folder.
 | `make place` | the same, then timing repair and legal placement |
 | `make gds` | every stage to the routed, filled GDS, with the ECO on the routed database (`make eco`) |
 | `make views` | the hand-off views in build/views: GDS, abstract LEF, SS and FF timing models of both modes, netlist, SPEF, both modes' constraints, slice script and slots |
+| `make check-views`, `make port-margins` | the views held to the layout, and the block timed flat from its views with every port bus's margin |
 | `make picture`, `make picture-routed` | the placed and routed pictures in runs/ |
 | `make signoff` | the whole flow, the full `signoff run`, the own checks and their bad-input tests (hours) |
 | `make checks` | the own checks on the final database: clock insertion and skew in both modes, slots, outline and SLVT share, scan shift, four-state reset, the hand-off views and the clock trunk's layers |
