@@ -13,7 +13,8 @@ Views
 ``make check-views`` reads them back and holds them to the layout. Both are part of
 ``make signoff``. ``make port-margins`` times the block flat from the views (see Timing
 budgets). Release 1.0's views come from the closure run's build, and the release record
-(Release 1.0: release sign-off, hand-off views and a new user's walk) lists each file with its size and what it was checked against.
+(Release 1.0: release sign-off, hand-off views and a new user's walk) lists each file with its
+size and what it was checked against.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +32,9 @@ budgets). Release 1.0's views come from the closure run's build, and the release
      - the scan-inserted netlist of the final database, without fill and tap cells and without
        supply ports
    * - ``extractor.spef``
-     - the parasitics of the final database, extracted with the kit's RC rules
+     - the parasitics of the final database, extracted with the kit's RC rules, for both SS and
+       FF: the kit has one set of RC rules, and sign-off's SS and FF extractions equal this file
+       but for the date line
    * - ``extractor_slow_func.lib``, ``extractor_fast_func.lib``
      - timing models of the functional mode at SS (0.63 V, 100 C) and FF, each written in a
        session with only its own corner loaded
@@ -54,8 +57,8 @@ north edge, so no pin is on that edge. Your routes must not cross the block on a
 
 Every signal pin is 0.096 um from its neighbours, and the positions below are pin centres along
 the edge, from the die's southwest corner (y on the west and east edges, x on the south edge).
-They were read from the final DEF and are set by the floorplan script, so they are the same in
-every run since RTL freeze.
+They were read again from the closure run's final DEF. The floorplan script sets them, so they
+are the same in every run since RTL freeze.
 
 .. list-table:: Signal pins
    :header-rows: 1
@@ -121,6 +124,11 @@ The own clock check on the final layout of the closure run measured a core_clk i
 at most 321.8 ps at SS and 229.3 ps at FF over every flip-flop and SRAM clock pin, against the cap of 350 ps. That
 check, not the model, is the figure judged against the cap. The two are computed differently and
 are not expected to agree.
+
+Balance the registration block's core_clk sinks against the block's mean arrival, which is also
+the reference of the port budgets: the same check measured 299.7 ps at SS and 208.3 ps at FF
+from the ``core_clk`` pin, with the sinks within 43.2 and 36.7 ps of each other. fabric_clk
+arrives at 78.8 ps at SS and 47.0 ps at FF on average, over 86 pins within 3.8 ps.
 
 Timing budgets
 --------------

@@ -7,7 +7,9 @@ Release 1.0
 Release 1.0 is the extractor at PHASES = 9 as built by the flow of commit 834c8a3, from the RTL
 frozen at commit a23324b. The layout, netlist, parasitics and views are those of the closure run
 (``make signoff`` of 834c8a3 in a fresh clone with an empty build folder), and its release
-sign-off (``signoff run signoff/extractor.toml --release``) ran on that build. The run records
+sign-off (``signoff run signoff/extractor.toml --release``) ran on that build at commit b6c91bc
+and passed. The GDS was streamed again there, and equals the closure run's but for its write
+dates. The run records
 are `Closure run <../runs/closure_run.rst>`_ and
 `Release 1.0 <../runs/release_1_0.rst>`_.
 
@@ -51,7 +53,8 @@ Views and checks
   Mutants caught: 30 of 30 (26 before).
 - The clock check counts the registers that each mode clocks and fails on an unclocked one.
 - The floorplan check judges the keep-outs on a legalized copy of the global placement.
-- Each stage is redone when the content of its inputs changes, through content stamps.
+- Each stage, the GDS stream too, is redone when the content of its inputs changes, through
+  content stamps.
 
 Documents
 

@@ -12,7 +12,8 @@ Release sign-off
 ----------------
 
 Run in the project at commit 17bc678, with ``build`` linked to the closure run's build folder,
-on 8 cores, from 17:52 to 18:35, with the port-margin runs and CI's walk below beside it::
+on 8 cores, from 17:52 to 18:35, with ``make views``, ``make check-views``, the port-margin runs and CI's walk below
+beside it::
 
     signoff run signoff/extractor.toml --release --out build/signoff-release -j 8
 
@@ -61,12 +62,33 @@ The not-applicable checks: the configuration freezes nothing (frozen), the kit h
 rules (antenna), no rebuilt view is listed (rebuilt), no macro is a hardened block with a GDS
 and no netlist (levels), and no fault is listed for the run (faults).
 
+Release sign-off again, at b6c91bc
+----------------------------------
+
+Commit 8ab2f93 gave the GDS stream a content stamp (see the walk below), which changes a rule of
+the flow after the run above. The GDS was therefore streamed again on the same build
+(``make views NUM_CORES=8`` of b6c91bc, 32 s; no other stage ran, and only the GDS view was
+copied again), and the release
+sign-off was run again at b6c91bc, from 19:00 to 19:42, with nothing beside it::
+
+    signoff run signoff/extractor.toml --release --out build/signoff-release2 -j 8
+
+.. code-block:: text
+
+   SIGNOFF PASS extractor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It took 2,502 s, with a peak of 12.4 GB in one process. Of the 103 figures, 102 equal those of
+the first release sign-off and of the closure run, and the RTL simulation's run time was 2.39 s.
+The new GDS (``2dbfea8a4ea2``) equals the closure run's (``ff77ab287fae``) in all 17,647,900
+records but the 147 that hold write dates, read the same way. It is the released GDS, and
+``make check-views`` passed on it.
+
 Hand-off views
 --------------
 
-``make views`` of 17bc678 in the project found every view up to date. The table lists the views
-of the closure run's build (``build/views``) with their sizes and the first twelve digits of
-their SHA-256.
+``make views`` of 17bc678 in the project found every view up to date. The table lists the
+released views (``build/views`` of the closure run's build, with the GDS streamed again at
+b6c91bc) with their sizes and the first twelve digits of their SHA-256.
 
 .. list-table::
    :header-rows: 1
@@ -78,9 +100,9 @@ their SHA-256.
      - checked against
    * - ``extractor.gds``
      - 165,387,864
-     - ff77ab287fae
-     - equal to ``6_final.gds``, whose digest sign-off's report lists as its input and on which
-       drc, lvs and routing passed
+     - 2dbfea8a4ea2
+     - equal to ``6_final.gds``, whose digest the second release sign-off lists as its input and
+       on which drc, lvs and routing passed
    * - ``extractor.lef``
      - 43,104
      - ec43ae88fc78
@@ -138,8 +160,8 @@ constraints (``*_model.sdc``) are written beside them and are not hand-off views
 Port margins
 ------------
 
-``make port-margins``, as committed in 433df7b, timed the views flat, one corner and mode a session, in 115 s.
-Its block lines::
+``make port-margins``, as committed in 433df7b, timed the views flat, one corner and mode a
+session, in 115 s. Its block lines::
 
     slow   func   block  all  7.4    23.9
     fast   func   block  all  186.8  6.0
@@ -178,11 +200,12 @@ What tripped:
 
 - The GDS stage ran again (28 s). Its rule went by the dates of ``flow/gds.tcl`` and
   ``flow/gds.py``, which a clone makes new. The new GDS is equal to the closure run's in all
-  17,647,900 records but the 147 that hold write dates (BGNLIB and BGNSTR), as a record-by-record
-  comparison of the two files read. The GDS now has a content stamp like the stages. In the same
+  17,647,900 records but the 147 that hold write dates (BGNLIB and BGNSTR), as a short Python
+  reading of both files record by record, with the date records' contents left out, found. That
+  script is not part of the project. The GDS now has a content stamp like the stages. In the same
   clone, touching both scripts then rebuilt nothing, and a changed ``flow/gds.py`` streamed the
   GDS again. The first ``make`` over a folder built before the stamp existed streams the GDS
-  once more. The released GDS is the closure run's (``ff77ab287fae``).
+  once more, as it did on the release build (see the second release sign-off).
 - ``runs/routed.png`` was still the third pass's picture. The picture from the closure run's
   build is now committed.
 - The README did not say how to keep a build across clones. It now says to link ``build`` to a
@@ -191,7 +214,7 @@ What tripped:
 Own checks on the release build
 -------------------------------
 
-``make checks NUM_CORES=4`` of 17bc678 in the project, on the closure run's build, passed in
+``make checks NUM_CORES=4`` of 433df7b in the project, on the closure run's build, passed in
 572 s with the closure run's figures: insertion 321.8 ps and skew 43.2 ps at SS, 229.3 and
 36.7 ps at FF, 8,275 of 8,275 registers clocked in both modes, slots 0.000 um over 1,536
 registers, SLVT 9.54% of 91,933 cells, scan shift 9 chains and 8,263 flops, four-state reset,

@@ -288,3 +288,13 @@ Placement figures use ideal clocks. Area is the standard-cell area, macros exclu
      - 
      - 
      - `release 1.0 <release_1_0.rst>`_, `CI time <ci_time.rst>`_
+   * - release 1.0 sign-off again, after the GDS stamp, GDS streamed again
+     - b6c91bc (build of 834c8a3)
+     - GDS, sign-off, views check
+     - +7.4
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 11,392.8
+     - `release 1.0 <release_1_0.rst>`_

@@ -5,20 +5,22 @@ of a sequencer's image-analysis ASIC, closed at 960 ps.
 
 ## Release 1.0
 
-Release 1.0 is **signed off**. Its layout and views are the build of the closure run: `make
-signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_FLAGS=--record` of commit **834c8a3** (RTL of
-a23324b) in a fresh clone with an empty build folder, which rebuilt every stage from synthesis
-to the routed GDS ([closure run](runs/closure_run.rst)). On that build, at commit 17bc678,
-whose later commits change no stage input, the release sign-off
+Release 1.0 is **signed off** at commit **b6c91bc**. Its layout and views are the build of the
+closure run: `make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_FLAGS=--record` of commit 834c8a3
+(RTL of a23324b) in a fresh clone with an empty build folder, which rebuilt every stage from
+synthesis to the routed GDS ([closure run](runs/closure_run.rst)). The later commits change no
+stage's output: the GDS stream got a content stamp, and the GDS streamed again equals the old
+one but for its write dates. On that build, at b6c91bc, the release sign-off
 
     signoff run signoff/extractor.toml --release
 
 (signoff 1.6d, both modes at SS, TT and FF) ended in
 `SIGNOFF PASS extractor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`,
-in 2,575 s, with nothing pending ([release 1.0](runs/release_1_0.rst)). Its figures equal the
-closure run's. The own checks and `make check-views` passed on the same build, and the hand-off
-views are listed with their sizes and checks in the same record. The changes since RTL freeze
-are in the [release notes](doc/release_notes.rst).
+in 2,502 s, with nothing pending, as it had at 17bc678 ([release 1.0](runs/release_1_0.rst)).
+Its figures equal the closure run's. The tag `release-1.0` marks the commit that records it,
+which changes only documents after b6c91bc. The own checks and `make check-views` passed on the
+same build, and the record lists each hand-off view with its size and check. The changes since RTL
+freeze are in the [release notes](doc/release_notes.rst).
 
 Not applicable, as signoff gives it: nothing is frozen, the ASAP7 kit has no antenna rules, no
 rebuilt view or hardened block is listed, and no fault is listed. The kit has no LVS deck either,
@@ -71,9 +73,9 @@ change needs a reason from a report, a review finding or a failing test.
 
 ## Targets and measured results
 
-Every figure below comes from the [release 1.0](runs/release_1_0.rst) runs on the closure run's build: the release
-sign-off, and `make checks` of 17bc678 on the same build. Each equals the closure run's. The tap
-count was read in the third pass and is set by the floorplan.
+Every figure below comes from the [release 1.0](runs/release_1_0.rst) runs on the closure run's
+build: the release sign-off of b6c91bc, and `make checks` of 433df7b on the same build. Each
+equals the closure run's. The tap count was read in the third pass and is set by the floorplan.
 
 | target (specification) | measured | run |
 |---|---|---|
