@@ -26,7 +26,8 @@ runs ran beside the whole flow run of commit
 834c8a3 (eight threads), the first during its synthesis and placement and the second beside its
 sign-off run, so their times are longer than on an idle machine. The run of 433df7b was ``make ci`` in a
 fresh clone with an empty HOME, as a new user would follow the README, and ran beside the release
-sign-off (eight threads) for its first 17 minutes (``runs/release_1_0.rst``).
+sign-off (eight threads) for its first 17 minutes (`release 1.0 <release_1_0.rst>`_). The run of
+ef40ab8 was ``.ci/run`` in a fresh clone with an empty HOME on an otherwise idle machine.
 
 .. list-table::
    :header-rows: 1
@@ -36,24 +37,29 @@ sign-off (eight threads) for its first 17 minutes (``runs/release_1_0.rst``).
      - 4898b45 (s)
      - 23da2e5 (s)
      - 433df7b (s)
+     - ef40ab8 (s)
    * - synthesis
      - 173
      - 225
      - 227
      - 231
+     - 173
    * - floorplan, scan swap, slices
      - 149
      - 185
      - 162
      - 157
+     - 140
    * - global placement
      - 
      - 915
      - 1,099
      - 780
+     - 914
    * - placement with repair (only for the scan shift test in 4898b45)
      - 1,122
      - 489
+     - 
      - 
      - 
    * - whole CI run
@@ -61,13 +67,15 @@ sign-off (eight threads) for its first 17 minutes (``runs/release_1_0.rst``).
      - 2,042
      - 1,721
      - 1,345
+     - 1,452
 
 In the run of 4898b45 the full placement still ran, because the scan shift check's bad-input
 test read the stitched placement. Commit 23da2e5 gave that test its own stitched copy of the
 global placement, which takes 10 s, and the run of 23da2e5 stopped at global placement.
 
-Global placement alone took 915, 1,099 and 780 s in these CI runs beside other jobs, and 841 s in the
-closure run itself. It runs two timing-driven passes that repair the design on the estimated
-wires, but how its time divides between them and the placement was not measured. It is the
-flow's own placement and is kept as it is, so CI stays above the 20-minute aim. The run of
-23da2e5 was not repeated on an idle machine.
+Global placement alone took 915, 1,099, 780 and 914 s in these CI runs, the last with nothing
+beside CI, and 841 s in the closure run itself. It runs two timing-driven passes that repair the
+design on the estimated wires, but how its time divides between them and the placement was not
+measured. It is the flow's own placement and is kept as it is, so CI stays above the 20-minute
+aim. On an otherwise idle machine CI took 1,452 s, so the load beside the earlier runs does not
+explain the miss. CI's own RTL sign-off runs beside its flow, and that was not changed.

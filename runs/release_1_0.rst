@@ -186,6 +186,9 @@ It passed in 1,345 s, with a peak of 2.7 GB, beside the release sign-off for its
 17 minutes. Its flow stages took 231 s (synthesis), 132 s (floorplan), 4 s (scan swap), 20 s
 (slices) and 780 s (global placement). The aim of 20 minutes was missed by 145 s.
 
+``.ci/run`` of ef40ab8, in a fresh clone with an empty HOME and nothing else running on the
+machine, then passed in 1,452 s, 914 s of it in global placement.
+
 The views and the picture, on a copy of the closure run's ``build/flow`` folder and no views::
 
     make views

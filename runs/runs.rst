@@ -298,3 +298,13 @@ Placement figures use ideal clocks. Area is the standard-cell area, macros exclu
      - 0
      - 11,392.8
      - `release 1.0 <release_1_0.rst>`_
+   * - .ci/run in a fresh clone with an empty HOME, idle machine
+     - ef40ab8
+     - global placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `CI time <ci_time.rst>`_

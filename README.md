@@ -30,8 +30,9 @@ estimates.
 
 Open items, none of which signoff judges:
 
-- CI took 1,345 s in a fresh clone with an empty HOME, beside the release sign-off, against the
-  20-minute aim. Global placement alone took 780 s of it. CI was not timed on an idle machine
+- CI took 1,452 s on an otherwise idle machine (`.ci/run` of ef40ab8 in a fresh clone with an
+  empty HOME), against the 20-minute aim. Global placement alone took 914 s of it, and how that
+  time divides between its two timing-driven passes was not measured
   ([CI time](runs/ci_time.rst), [release 1.0](runs/release_1_0.rst)).
 - The ECO stage's detailed route reworks the whole layout, about 30 minutes and 38 GB (2,961 s
   for the whole stage in the closure run), although only the repaired nets' wires are removed.
