@@ -120,9 +120,9 @@ read to balance the block against the registration block.
    ``fabric_clk``  42, 49        29, 35
    ==============  ============  ============
 
-The own clock check on the final layout of the closure run measured a core_clk insertion delay of
-at most 321.8 ps at SS and 229.3 ps at FF over every flip-flop and SRAM clock pin, against the cap of 350 ps. That
-check, not the model, is the figure judged against the cap. The two are computed differently and
+The own clock check on the final layout of the closure run measured a core_clk insertion delay
+of at most 321.8 ps at SS and 229.3 ps at FF over every flip-flop and SRAM clock pin, against the
+cap of 350 ps. That check, not the model, is the figure judged against the cap. The two are computed differently and
 are not expected to agree.
 
 Balance the registration block's core_clk sinks against the block's mean arrival, which is also
@@ -137,18 +137,18 @@ The ports were closed to the budgets of the specification (Timing budgets), each
 mean clock arrival at the block's registers. The models turn those paths into setup and hold
 arcs against the clock ports, so the top's own paths to the block are judged on the models alone.
 
+The reference is the mean arrival of the port's clock at the block's registers: in the block's
+constraints each input and output delay is given with ``-reference_pin`` on the clock pin of the
+register whose arrival is nearest that mean at every corner. The written constraints
+(``extractor_func.sdc``, ``extractor_shift.sdc``) name those registers, so a flat run at the top
+uses the same reference.
+
 The models were written from the constraints without their driving cell (BUFx2_ASAP7_75t_R on
 every input). A driving cell on the clock ports would otherwise be counted into every arc, and
 the top's real drivers would be counted twice. The reset ports have setup arcs only, since each
 ends at a two-edge synchronizer in its own domain and has no hold check. ``scan_en`` and
 ``test_mode`` have no arcs in the functional models, because the mode holds them at 0, and
 ``test_mode`` has none in the shift models.
-
-The budgets' reference is the mean clock arrival at the block's registers of the port's clock,
-as the specification's Timing budgets set it: in the block's constraints each input and output
-delay is given with ``-reference_pin`` on the clock pin of the register whose arrival is nearest
-that mean. The written constraints (``extractor_func.sdc``) name those registers, so a flat run
-at the top uses the same reference.
 
 .. table:: Port margins from the views of the closure run, function mode (worst over each bus, ps)
 
@@ -172,7 +172,7 @@ at the top uses the same reference.
 
 ``make port-margins`` wrote these figures (``build/views/port_margins.tsv``) by timing the block
 flat from ``extractor.v``, ``extractor.spef`` and each mode's written constraints, with one corner
-loaded a session, against a BUFx2 driver and no minimum input delay. The same runs gave the
+loaded a session, against a BUFx2 driver and with minimum input and output delays of 0. The same runs gave the
 block's worst setup slack at SS as +7.4 ps and its worst hold slack at FF as +6.0 ps, sign-off's
 figures for the closure run. The narrowest hold margins at the ports are ``hwdata`` (12.0 ps) and
 ``scan_in`` (12.6 ps) at FF. In the shift mode every port but the resets has more than 6 ns of
