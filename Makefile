@@ -343,7 +343,7 @@ check-tests: $(BUILD)/2_3_slice.odb $(BUILD)/2_1_floorplan.odb check-floorplan-t
 
 # Bad inputs of the checks that need the routed database and its views
 check-tests-final: $(BUILD)/4_cts.odb $(BUILD)/6_final.odb $(VIEW_FILES)
-	tests/checks/bad_inputs.sh clock views trunk
+	tests/checks/bad_inputs.sh clock views trunk ports
 
 # Floorplan and scan targets, on the legalized global placement
 check-floorplan: $(BUILD)/3_gpl.odb

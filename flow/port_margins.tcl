@@ -1,10 +1,11 @@
 # Port margins from the hand-off views
 # Times the block flat from its views, as the top would: the netlist, the SPEF and one mode's
-# constraints, with one corner's libraries in a session of its own. It prints the worst setup
-# and hold slack inside the block and, for each port bus, the worst setup and hold slack of the
-# paths from or to it, as tab-separated lines beginning with "PORTS". It is a report and
-# judges nothing, but it stops on a missing file, an unlinked netlist or a port bus without a
-# timed path where the constraints give it one.
+# constraints, with one corner's libraries in a session of its own. It prints the block's worst
+# setup and hold slack over every path, ports included, and, for each port bus, the worst setup
+# and hold slack of the paths from or to it, as tab-separated lines beginning with "PORTS". It
+# is a report and judges nothing, but it stops on a missing file, an unlinked netlist or a port
+# bus without a timed path where the constraints give it one; tests/checks/bad_inputs.sh ports
+# shows the first and the last.
 # Run: VIEW_DIR=build/views VIEW_CORNER=slow|fast VIEW_MODE=func|shift openroad port_margins.tcl
 source flow/settings.tcl
 source flow/corners.tcl
@@ -40,7 +41,7 @@ if {[catch {link_design $design_name} message]} { stop "link: $message" }
 read_spef $spef
 read_sdc $sdc
 
-# Worst slack of the whole block
+# Worst slack of the whole block, over every path
 proc worst {paths} {
   set slack ""
   foreach path $paths {

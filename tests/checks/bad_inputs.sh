@@ -1,6 +1,6 @@
 #!/bin/bash
 # Bad-input tests of the layout checks
-# Usage: tests/checks/bad_inputs.sh slots|area|clock|views|trunk ...
+# Usage: tests/checks/bad_inputs.sh slots|area|clock|views|trunk|ports ...
 
 set -u
 bad_dir=${BAD_DIR:-build/reports/bad}
@@ -137,6 +137,24 @@ for check in "$@"; do
       run_check "views read back with a model cut short" "$bad_dir/views_read.log" fail \
         "VIEW_LEF=$views/extractor.lef VIEW_LIBERTY=$bad_dir/views_cut.lib $openroad flow/checks/read_views.tcl" \
         "!^CHECK views read PASS"
+      ;;
+
+    ports)
+      # The port margin report must stop on a missing view and on a port that nothing times
+      views=${VIEWS_DIR:-build/views}
+      mkdir -p "$bad_dir/ports_empty" "$bad_dir/ports_views"
+      run_check "port margins on an empty views folder" "$bad_dir/ports_empty.log" fail \
+        "VIEW_DIR=$bad_dir/ports_empty VIEW_CORNER=slow VIEW_MODE=func $openroad flow/port_margins.tcl" \
+        "^PORTS ERROR no file " "!^PORTS DONE"
+      ln -sf "$(realpath "$views/extractor.v")" "$bad_dir/ports_views/extractor.v"
+      ln -sf "$(realpath "$views/extractor.spef")" "$bad_dir/ports_views/extractor.spef"
+      grep -v -F "[get_ports {record_tvalid}]" "$views/extractor_func.sdc" > "$bad_dir/ports_views/extractor_func.sdc"
+      echo "Test: constraints without the lines of record_tvalid"
+      run_check "port margins with record_tvalid left without an input delay" "$bad_dir/ports_untimed.log" fail \
+        "VIEW_DIR=$bad_dir/ports_views VIEW_CORNER=slow VIEW_MODE=func $openroad flow/port_margins.tcl" \
+        "^PORTS ERROR no timed path -from record_tvalid$" "^PORTS ERROR 1 port buses without a timed path" \
+        "!^PORTS DONE"
+      rm -rf "$bad_dir/ports_views"
       ;;
 
     trunk)

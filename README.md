@@ -102,7 +102,9 @@ KLayout's Python module (`$PYTHON_EXE`), Python 3.11, ImageMagick for `make pict
 ASAP7 platform under `$FLOW_HOME`. `build/` is the build folder: make it a link to a folder
 outside the checkout (for example `ln -s /var/cache/extractor-build build`) to keep a build
 across checkouts. A stage is redone only when its inputs' content changes, so a fresh checkout
-over a built folder rebuilds nothing.
+over a built folder reruns no stage; only the pictures, the views' copy of the slice script and
+CI's stitched copy of the global placement go by dates. A folder built before the GDS stream
+had its stamp streams the GDS once more.
 
 | command | what it does |
 |---|---|
@@ -115,7 +117,7 @@ over a built folder rebuilds nothing.
 | `make picture`, `make picture-routed` | the placed and routed pictures in runs/ |
 | `make signoff` | the whole flow, the full `signoff run`, the own checks and their bad-input tests (hours) |
 | `make checks` | the own checks on the final database: clock insertion and skew in both modes, slots, outline and SLVT share, scan shift, four-state reset, the hand-off views and the clock trunk's layers |
-| `make check-tests-final` | the bad-input tests of the clock, views and trunk checks |
+| `make check-tests-final` | the bad-input tests of the clock, views and trunk checks and of the port margin report |
 | `make cases` | regenerates tests/cases from the reference model |
 
 `NUM_CORES` (default 4) sets the thread count of every stage, and `ROUTE_CORES` (default 12)
