@@ -122,8 +122,8 @@ read to balance the block against the registration block.
 
 The own clock check on the final layout of the closure run measured a core_clk insertion delay
 of at most 321.8 ps at SS and 229.3 ps at FF over every flip-flop and SRAM clock pin, against the
-cap of 350 ps. That check, not the model, is the figure judged against the cap. The two are computed differently and
-are not expected to agree.
+cap of 350 ps. That check, not the model, is the figure judged against the cap. The two are
+computed differently and are not expected to agree.
 
 Balance the registration block's core_clk sinks against the block's mean arrival, which is also
 the reference of the port budgets: the same check measured 299.7 ps at SS and 208.3 ps at FF
@@ -172,9 +172,9 @@ ends at a two-edge synchronizer in its own domain and has no hold check. ``scan_
 
 ``make port-margins`` wrote these figures (``build/views/port_margins.tsv``) by timing the block
 flat from ``extractor.v``, ``extractor.spef`` and each mode's written constraints, with one corner
-loaded a session, against a BUFx2 driver and with minimum input and output delays of 0. The same runs gave the
-block's worst setup slack at SS as +7.4 ps and its worst hold slack at FF as +6.0 ps, sign-off's
-figures for the closure run. The narrowest hold margins at the ports are ``hwdata`` (12.0 ps) and
+loaded a session, against a BUFx2 driver and with minimum input and output delays of 0. The same
+runs gave the block's worst setup slack at SS as +7.4 ps and its worst hold slack at FF as
++6.0 ps, sign-off's figures for the closure run. The narrowest hold margins at the ports are ``hwdata`` (12.0 ps) and
 ``scan_in`` (12.6 ps) at FF. In the shift mode every port but the resets has more than 6 ns of
 setup margin, the resets keep their one-period bound, the hold margins are those of the function
 mode, and ``scan_en`` has 108.4 ps of hold at SS and 63.3 ps at FF. The top's flat timing can
@@ -281,7 +281,9 @@ filled GDS. Each stage is redone only when the content of its inputs changes.
 
 ``make check-views`` reads the views back and holds them to the final layout, and
 ``make port-margins`` times them flat. To rebuild only the views from an existing final
-database, delete ``build/views`` and run ``make views`` again: the layout is not touched.
+database, delete ``build/views`` and run ``make views`` again: no stage runs, except that a
+folder built before the GDS stream had its content stamp streams the GDS once more, equal to
+the old one but for its write dates.
 
 Estimates and limitations
 -------------------------

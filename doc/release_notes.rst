@@ -9,24 +9,27 @@ frozen at commit a23324b. The layout, netlist, parasitics and views are those of
 (``make signoff`` of 834c8a3 in a fresh clone with an empty build folder), and its release
 sign-off (``signoff run signoff/extractor.toml --release``) ran on that build at commit b6c91bc
 and passed. The GDS was streamed again there, and equals the closure run's but for its write
-dates. The run records
-are `Closure run <../runs/closure_run.rst>`_ and
+dates. The run records are `Closure run <../runs/closure_run.rst>`_ and
 `Release 1.0 <../runs/release_1_0.rst>`_.
 
 What changed since RTL freeze
 -----------------------------
 
-The RTL, the testbench's stimulus and the reference model are unchanged since a23324b. Every
-change below is in the constraints, the flow, the checks or the documents.
+The RTL, the testbench's stimulus and the reference model's arithmetic are unchanged since
+a23324b. The testbench gained the schedule check (with the access schedule in
+``model/schedule.py``) and the project's SRAM model. Every change below is in the constraints,
+the flow, the checks or the documents.
 
 Layout and timing
 
 - Every SRAM macro has its own M7 straps. Static drop at sign-off fell from 2.09% to 1.11% on
-  VDD and from 2.77% to 1.37% on VSS (`Third pass: M7 straps over the macros <../runs/macro_straps.rst>`_), and read 1.16% and 1.50% in
-  the closure run.
+  VDD and from 2.77% to 1.37% on VSS
+  (`Third pass: M7 straps over the macros <../runs/macro_straps.rst>`_), and read 1.16% and
+  1.50% in the closure run.
 - Clock gates are split into local copies of at most 16 flops, in place of 24. Against the
   third pass, skew at SS fell from 60.8 to 43.2 ps, insertion delay from 330.1 to 321.8 ps, and
-  worst setup at SS rose from +2.1 to +7.4 ps (`Clock gate copies of 16 flops <../runs/clock_gates.rst>`_).
+  worst setup at SS rose from +2.1 to +7.4 ps
+  (`Clock gate copies of 16 flops <../runs/clock_gates.rst>`_).
 - The ECO stage reads the routed parasitics before the constraints, so that its port budgets
   count from the register that the wired clock tree picks. Hold at FF at sign-off rose from
   +1.5 to +7.7 ps (`Hand-off views <../runs/handoff.rst>`_), and read +6.0 ps in the closure run.

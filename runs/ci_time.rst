@@ -21,13 +21,13 @@ the scan shift check stitches a copy of the global placement in a folder of its 
 Runs
 ----
 
-Each CI run below is ``.ci/run`` in a fresh clone with an empty HOME, and each passed. The two later
-runs ran beside the whole flow run of commit
-834c8a3 (eight threads), the first during its synthesis and placement and the second beside its
-sign-off run, so their times are longer than on an idle machine. The run of 433df7b was ``make ci`` in a
-fresh clone with an empty HOME, as a new user would follow the README, and ran beside the release
-sign-off (eight threads) for its first 17 minutes (`release 1.0 <release_1_0.rst>`_). The run of
-ef40ab8 was ``.ci/run`` in a fresh clone with an empty HOME on an otherwise idle machine.
+Each CI run below ran in a fresh clone with an empty HOME, and each passed. All but the run of
+433df7b were ``.ci/run``; that one was ``make ci``, as a new user would follow the README. The
+runs of 4898b45 and 23da2e5 ran beside the whole flow run of commit 834c8a3 (eight threads), the
+first during its synthesis and placement and the second beside its sign-off run, so their times
+are longer than on an idle machine. The run of 433df7b ran beside the release sign-off (eight
+threads) for its first 17 minutes (`release 1.0 <release_1_0.rst>`_). The run of ef40ab8 ran on
+an otherwise idle machine.
 
 .. list-table::
    :header-rows: 1

@@ -170,7 +170,11 @@ session, in 115 s. Its block lines::
 
 The port buses' figures are in the integration notes (Timing budgets). The narrowest hold margin
 at an input port is 12.0 ps on ``hwdata`` at FF, and the narrowest setup margin 17.7 ps on
-``record_tvalid`` at SS. A run on an empty views folder stopped with ``PORTS ERROR no file``.
+``record_tvalid`` at SS. ``tests/checks/bad_inputs.sh ports`` (commit 46ff54f, part of
+``make check-tests-final``) ran once on the release build and passed in 69 s: on an empty views
+folder the report stopped with ``PORTS ERROR no file``, and with constraints that leave
+``record_tvalid`` without an input delay it stopped with ``PORTS ERROR no timed path -from
+record_tvalid``.
 
 A new user's walk
 -----------------
@@ -221,4 +225,5 @@ Own checks on the release build
 572 s with the closure run's figures: insertion 321.8 ps and skew 43.2 ps at SS, 229.3 and
 36.7 ps at FF, 8,275 of 8,275 registers clocked in both modes, slots 0.000 um over 1,536
 registers, SLVT 9.54% of 91,933 cells, scan shift 9 chains and 8,263 flops, four-state reset,
-the views, and the trunk (98.3% on M6 and M7). Their bad-input tests were not run again.
+the views, and the trunk (98.3% on M6 and M7). Their bad-input tests were not run again on
+this build.

@@ -18,7 +18,8 @@ one but for its write dates. On that build, at b6c91bc, the release sign-off
 `SIGNOFF PASS extractor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`,
 in 2,502 s, with nothing pending, as it had at 17bc678 ([release 1.0](runs/release_1_0.rst)).
 Its figures equal the closure run's. The tag `release-1.0` marks the commit that records it,
-which changes only documents after b6c91bc. The own checks and `make check-views` passed on the
+which changes only documents after b6c91bc. Later commits add a bad-input test of the port
+margin report and mend documents. The own checks and `make check-views` passed on the
 same build, and the record lists each hand-off view with its size and check. The changes since RTL
 freeze are in the [release notes](doc/release_notes.rst).
 
