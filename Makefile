@@ -23,7 +23,7 @@ CONSTRAINTS := constraints/func.sdc /opt/signoff/sdc.tcl
 .PHONY: all synth floorplan scanswap slice place image check-floorplan check-floorplan-test \
 	cases bench early ci ci-steps gpl clean-flow FORCE stitch cts route eco final gds checks check-tests \
 	check-slots check-area check-clock scan-shift scan-shift-test reset-check reset-check-test \
-	model-test function signoff picture picture-routed views port-margins check-views check-tests-final check-trunk
+	model-test function signoff picture picture-routed views port-margins check-views check-tests-final check-trunk eco-src eco-synth
 
 all: place
 
@@ -40,9 +40,10 @@ endef
 # Each run keeps its log, and its wall time and peak memory in a .time file beside it.
 define run
 	@echo "Running $(1)"
-	@/usr/bin/time -f "$(1): %e s, %M kB peak" -o $(LOGS)/$(1).time $(2) > $(LOGS)/$(1).log 2>&1 \
-		|| { tail -30 $(LOGS)/$(1).log; echo "$(1) failed, see $(LOGS)/$(1).log"; exit 1; }
-	@cat $(LOGS)/$(1).time
+	@mkdir -p $(or $(3),$(LOGS))
+	@/usr/bin/time -f "$(1): %e s, %M kB peak" -o $(or $(3),$(LOGS))/$(1).time $(2) > $(or $(3),$(LOGS))/$(1).log 2>&1 \
+		|| { tail -30 $(or $(3),$(LOGS))/$(1).log; echo "$(1) failed, see $(or $(3),$(LOGS))/$(1).log"; exit 1; }
+	@cat $(or $(3),$(LOGS))/$(1).time
 endef
 
 # Synthesis
@@ -285,6 +286,42 @@ check-views: $(VIEW_FILES)
 		--netlist $(VIEWS)/extractor.v --config signoff/extractor.toml \
 		$(foreach model,$(VIEW_MODELS),--model $(model) $(model:.lib=_model.sdc)) > $(LOGS)/check_views.log 2>&1; status=$$?; \
 		grep -E "^(FAIL|CHECK) " $(LOGS)/check_views.log; exit $$status
+
+# Release 1.1: saturating error counters, as an ECO on release 1.0's database
+# The ECO's RTL, testbench and model are the frozen sources with the patches in eco/ applied to
+# a copy, so that the base stages above still build release 1.0 from the unpatched files.
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb model flow constraints tests/cases
+
+$(ECO)/src.stamp: FORCE
+	@mkdir -p $(ECO)
+	$(call stamp,$@,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort),patch --version | head -1)
+
+$(ECO_SRC)/applied: $(ECO)/src.stamp
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model flow constraints $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	@for patch in $(ECO_PATCHES); do echo "Applying $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	@touch $@
+
+eco-src: $(ECO_SRC)/applied
+
+# Synthesis of the patched RTL with the frozen script, run in the copy
+ECO_FLOW := $(ECO)/flow
+ECO_LOGS := $(ECO_FLOW)/logs
+
+$(ECO_FLOW)/1_synth.stamp: $(ECO_SRC)/applied FORCE
+	@mkdir -p $(ECO_LOGS)
+	$(call stamp,$@,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)) $(ECO_SRC)/flow/synth.tcl $(ECO_SRC)/flow/settings.tcl $(SYNTH_KIT),$(YOSYS) -V)
+
+$(ECO_FLOW)/1_synth.v: $(ECO_FLOW)/1_synth.stamp
+	$(call run,eco_synth,env -C $(ECO_SRC) BUILD_DIR=$(abspath $(ECO_FLOW)) $(YOSYS) -c flow/synth.tcl,$(ECO_LOGS))
+	@grep -E "cells$$|Chip area" $(ECO_FLOW)/reports/synth_stat.txt
+
+eco-synth: $(ECO_FLOW)/1_synth.v
 
 # Own checks of targets that signoff does not measure
 CHECK := $(OPENROAD) -threads $(NUM_CORES)
