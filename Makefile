@@ -23,7 +23,7 @@ CONSTRAINTS := constraints/func.sdc /opt/signoff/sdc.tcl
 .PHONY: all synth floorplan scanswap slice place image check-floorplan check-floorplan-test \
 	cases bench early ci ci-steps gpl clean-flow FORCE stitch cts route eco final gds checks check-tests \
 	check-slots check-area check-clock scan-shift scan-shift-test reset-check reset-check-test \
-	model-test function signoff picture picture-routed views port-margins check-views check-tests-final check-trunk eco-src eco-synth
+	model-test function signoff picture picture-routed views port-margins check-views check-tests-final check-trunk eco-src eco-synth eco-cones eco eco-views eco-checks
 
 all: place
 
@@ -212,18 +212,23 @@ gds: $(BUILD)/6_final.gds
 # Hand-off views
 # Each model and each mode's constraints are written in a session of their own, since a
 # session with both corners loaded gives the fast model the slow clock latency.
+# FINAL_DIR and VIEWS name the layout that the views and own checks are made from: release
+# 1.0's by default, the ECO's when the release 1.1 targets call them.
+FINAL_DIR := $(BUILD)
+FINAL_LOGS = $(FINAL_DIR)/logs
+VIEW_CONFIG := signoff/extractor.toml
 VIEWS := build/views
 VIEW_MODELS := $(foreach mode,func shift,$(VIEWS)/extractor_slow_$(mode).lib $(VIEWS)/extractor_fast_$(mode).lib)
 VIEW_SDCS := $(VIEWS)/extractor_func.sdc $(VIEWS)/extractor_shift.sdc
 VIEW_FILES := $(VIEWS)/extractor.lef $(VIEW_MODELS) $(VIEW_SDCS) $(VIEWS)/extractor.v \
 	$(VIEWS)/extractor.gds $(VIEWS)/extractor.spef $(VIEWS)/slice.tcl $(VIEWS)/slots.tsv
-VIEW_RUN = @mkdir -p $(VIEWS); echo "Writing $@"; env VIEW_DIR=$(VIEWS) $(1) $(OPENROAD) flow/views.tcl \
-	> $(LOGS)/$(notdir $@).log 2>&1 || { tail -20 $(LOGS)/$(notdir $@).log; exit 1; }; \
-	grep "^Views: " $(LOGS)/$(notdir $@).log
+VIEW_RUN = @mkdir -p $(VIEWS) $(FINAL_LOGS); echo "Writing $@"; env BUILD_DIR=$(FINAL_DIR) VIEW_DIR=$(VIEWS) $(1) $(OPENROAD) flow/views.tcl \
+	> $(FINAL_LOGS)/$(notdir $@).log 2>&1 || { tail -20 $(FINAL_LOGS)/$(notdir $@).log; exit 1; }; \
+	grep "^Views: " $(FINAL_LOGS)/$(notdir $@).log
 
-$(VIEWS)/views.stamp: $(BUILD)/6_final.odb $(BUILD)/6_final.spef FORCE
+$(VIEWS)/views.stamp: $(FINAL_DIR)/6_final.odb $(FINAL_DIR)/6_final.spef FORCE
 	@mkdir -p $(VIEWS)
-	$(call stamp,$@,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl flow/corners.tcl $(SETTINGS) $(CONSTRAINTS) constraints/shift.sdc,openroad -version)
+	$(call stamp,$@,$(FINAL_DIR)/6_final.odb $(FINAL_DIR)/6_final.spef flow/views.tcl flow/corners.tcl $(SETTINGS) $(CONSTRAINTS) constraints/shift.sdc,openroad -version)
 
 $(VIEWS)/extractor.lef: $(VIEWS)/views.stamp
 	$(call VIEW_RUN,VIEW=lef)
@@ -237,23 +242,23 @@ $(VIEWS)/extractor_%_shift.lib: $(VIEWS)/views.stamp
 $(VIEWS)/extractor_%.sdc: $(VIEWS)/views.stamp
 	$(call VIEW_RUN,VIEW=sdc VIEW_MODE=$*)
 
-$(VIEWS)/extractor.v: $(BUILD)/6_final.odb
+$(VIEWS)/extractor.v: $(FINAL_DIR)/6_final.odb
 	@mkdir -p $(VIEWS)
-	cp $(BUILD)/6_final.v $@
+	cp $(FINAL_DIR)/6_final.v $@
 
-$(VIEWS)/extractor.gds: $(BUILD)/6_final.gds
+$(VIEWS)/extractor.gds: $(FINAL_DIR)/6_final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/extractor.spef: $(BUILD)/6_final.odb
+$(VIEWS)/extractor.spef: $(FINAL_DIR)/6_final.odb
 	@mkdir -p $(VIEWS)
-	cp $(BUILD)/6_final.spef $@
+	cp $(FINAL_DIR)/6_final.spef $@
 
 $(VIEWS)/slice.tcl: flow/slice.tcl
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/slots.tsv: $(BUILD)/slots.tsv
+$(VIEWS)/slots.tsv: $(FINAL_DIR)/slots.tsv
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -280,12 +285,12 @@ port-margins: $(VIEWS)/extractor.v $(VIEWS)/extractor.spef $(VIEW_SDCS)
 check-views: $(VIEW_FILES)
 	@echo "Check views"
 	@VIEW_LEF=$(VIEWS)/extractor.lef VIEW_LIBERTY="$(VIEW_MODELS)" $(OPENROAD) flow/checks/read_views.tcl \
-		> $(LOGS)/check_views_read.log 2>&1 || { tail -5 $(LOGS)/check_views_read.log; exit 1; }
-	@grep "^CHECK " $(LOGS)/check_views_read.log
-	@$(PYTHON) flow/checks/check_views.py --def $(BUILD)/6_final.def --lef $(VIEWS)/extractor.lef \
-		--netlist $(VIEWS)/extractor.v --config signoff/extractor.toml \
-		$(foreach model,$(VIEW_MODELS),--model $(model) $(model:.lib=_model.sdc)) > $(LOGS)/check_views.log 2>&1; status=$$?; \
-		grep -E "^(FAIL|CHECK) " $(LOGS)/check_views.log; exit $$status
+		> $(FINAL_LOGS)/check_views_read.log 2>&1 || { tail -5 $(FINAL_LOGS)/check_views_read.log; exit 1; }
+	@grep "^CHECK " $(FINAL_LOGS)/check_views_read.log
+	@$(PYTHON) flow/checks/check_views.py --def $(FINAL_DIR)/6_final.def --lef $(VIEWS)/extractor.lef \
+		--netlist $(VIEWS)/extractor.v --config $(VIEW_CONFIG) \
+		$(foreach model,$(VIEW_MODELS),--model $(model) $(model:.lib=_model.sdc)) > $(FINAL_LOGS)/check_views.log 2>&1; status=$$?; \
+		grep -E "^(FAIL|CHECK) " $(FINAL_LOGS)/check_views.log; exit $$status
 
 # Release 1.1: saturating error counters, as an ECO on release 1.0's database
 # The ECO's RTL, testbench and model are the frozen sources with the patches in eco/ applied to
@@ -323,27 +328,90 @@ $(ECO_FLOW)/1_synth.v: $(ECO_FLOW)/1_synth.stamp
 
 eco-synth: $(ECO_FLOW)/1_synth.v
 
+# Fan-in cones of the changed registers
+# PROTOCOL_ERRORS and RECORD_ERRORS are the fifth and sixth 32-bit counters, flattened bits 128
+# to 191 of the register bridge's counter array.
+ECO_REGISTERS := ^u_register_bridge\.counter\[(12[89]|1[3-8][0-9]|19[01])\]\$$
+ECO_LIBERTY = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_*.lib*) \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram*.lib))
+
+$(ECO_FLOW)/cones.stamp: $(ECO_FLOW)/1_synth.v FORCE
+	$(call stamp,$@,$< flow/eco_cones.py,echo '$(ECO_REGISTERS)')
+
+$(ECO_FLOW)/cones.tsv: $(ECO_FLOW)/cones.stamp
+	$(call run,eco_cones,$(PYTHON) flow/eco_cones.py --netlist $(ECO_FLOW)/1_synth.v \
+		--liberty $(ECO_LIBERTY) --registers '$(ECO_REGISTERS)' --out $@,$(ECO_LOGS))
+	@tail -1 $(ECO_LOGS)/eco_cones.log
+
+# The cones copied into release 1.0's final database and placed, every other cell held
+$(ECO_FLOW)/7_1_cones.stamp: $(BUILD)/6_final.odb $(ECO_FLOW)/cones.tsv FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^) flow/eco_cones.tcl flow/corners.tcl $(SETTINGS),openroad -version)
+
+$(ECO_FLOW)/7_1_cones.odb: $(ECO_FLOW)/7_1_cones.stamp
+	$(call run,7_1_cones,env BUILD_DIR=$(ECO_FLOW) ECO_START_DB=$(BUILD)/6_final.odb \
+		ECO_CONES=$(ECO_FLOW)/cones.tsv $(OPENROAD) flow/eco_cones.tcl,$(ECO_LOGS))
+	@grep -E "^ECO cones: [0-9]+ added" $(ECO_LOGS)/7_1_cones.log
+
+eco-cones: $(ECO_FLOW)/7_1_cones.odb
+
+# Fill and final views of the ECO's layout, with the base flow's own finishing script
+# finish.tcl reads 5_3_eco.odb from its build folder, so the routed ECO takes that name there.
+$(ECO_FLOW)/6_final.stamp: $(ECO_FLOW)/7_2_route.odb FORCE
+	$(call stamp,$@,$< flow/finish.tcl $(SETTINGS) $(CONSTRAINTS),openroad -version)
+
+$(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/6_final.stamp
+	ln -sfn 7_2_route.odb $(ECO_FLOW)/5_3_eco.odb
+	$(call run,eco_final,env BUILD_DIR=$(ECO_FLOW) $(OPENROAD) flow/finish.tcl,$(ECO_LOGS))
+	@grep "^Finish: " $(ECO_LOGS)/eco_final.log
+
+$(ECO_FLOW)/6_final.spef $(ECO_FLOW)/6_final.def $(ECO_FLOW)/6_final.v: $(ECO_FLOW)/6_final.odb
+
+$(ECO_FLOW)/6_gds.stamp: $(ECO_FLOW)/6_final.odb FORCE
+	$(call stamp,$@,$(ECO_FLOW)/6_final.def flow/gds.tcl flow/gds.py $(SETTINGS),openroad -version; $(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)')
+
+$(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_gds.stamp
+	$(call run,eco_gds,env BUILD_DIR=$(ECO_FLOW) $(OPENROAD) flow/gds.tcl,$(ECO_LOGS))
+
+# Slots and chains are release 1.0's, since no register moves or changes its chain
+$(ECO_FLOW)/slots.tsv: $(BUILD)/slots.tsv
+	cp $< $@
+
+$(ECO_FLOW)/scan_chains.tsv: $(BUILD)/scan_chains.tsv
+	cp $< $@
+
+eco: $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/slots.tsv $(ECO_FLOW)/scan_chains.tsv
+
+# Views and own checks of the ECO's layout
+ECO_MAKE = $(MAKE) FINAL_DIR=$(ECO_FLOW) VIEWS=build/eco/views VIEW_CONFIG=signoff/extractor_eco.toml
+
+eco-views: eco
+	$(ECO_MAKE) views
+
+eco-checks: eco
+	$(ECO_MAKE) checks
+
 # Own checks of targets that signoff does not measure
 CHECK := $(OPENROAD) -threads $(NUM_CORES)
 define check
 	@echo "Check $(1)"
-	@$(2) > $(LOGS)/check_$(1).log 2>&1; status=$$?; \
-		grep -E "^(\[[a-z]+\] )?CHECK " $(LOGS)/check_$(1).log | tail -3; \
-		tail -1 $(LOGS)/check_$(1).log | grep -q "PASS" && [ $$status -eq 0 ] || { echo "check $(1) failed, see $(LOGS)/check_$(1).log"; exit 1; }
+	@mkdir -p $(FINAL_LOGS)
+	@$(2) > $(FINAL_LOGS)/check_$(1).log 2>&1; status=$$?; \
+		grep -E "^(\[[a-z]+\] )?CHECK " $(FINAL_LOGS)/check_$(1).log | tail -3; \
+		tail -1 $(FINAL_LOGS)/check_$(1).log | grep -q "PASS" && [ $$status -eq 0 ] || { echo "check $(1) failed, see $(FINAL_LOGS)/check_$(1).log"; exit 1; }
 endef
 
-check-slots: $(BUILD)/6_final.odb $(BUILD)/slots.tsv
-	$(call check,slots,CHECK_DB=$< CHECK_SLOTS=$(BUILD)/slots.tsv $(CHECK) flow/checks/check_slots.tcl)
+check-slots: $(FINAL_DIR)/6_final.odb $(FINAL_DIR)/slots.tsv
+	$(call check,slots,CHECK_DB=$< CHECK_SLOTS=$(FINAL_DIR)/slots.tsv $(CHECK) flow/checks/check_slots.tcl)
 
-check-area: $(BUILD)/2_1_floorplan.odb $(BUILD)/6_final.odb
-	$(call check,area_floorplan,CHECK_DB=$(BUILD)/2_1_floorplan.odb CHECK_NETLIST=$(BUILD)/1_synth.v $(CHECK) flow/checks/check_area.tcl)
-	$(call check,area_final,CHECK_DB=$(BUILD)/6_final.odb CHECK_NETLIST=$(BUILD)/1_synth.v $(CHECK) flow/checks/check_area.tcl)
+check-area: $(BUILD)/2_1_floorplan.odb $(FINAL_DIR)/6_final.odb
+	$(call check,area_floorplan,CHECK_DB=$(BUILD)/2_1_floorplan.odb CHECK_NETLIST=$(FINAL_DIR)/1_synth.v $(CHECK) flow/checks/check_area.tcl)
+	$(call check,area_final,CHECK_DB=$(FINAL_DIR)/6_final.odb CHECK_NETLIST=$(FINAL_DIR)/1_synth.v $(CHECK) flow/checks/check_area.tcl)
 
-check-clock: $(BUILD)/6_final.odb
-	$(call check,clock_func,CHECK_DB=$< CHECK_SPEF=$(BUILD)/6_final.spef $(CHECK) flow/checks/check_clock.tcl)
-	$(call check,clock_shift,CHECK_DB=$< CHECK_SPEF=$(BUILD)/6_final.spef CHECK_MODE=shift CHECK_SDC=constraints/shift.sdc $(CHECK) flow/checks/check_clock.tcl)
+check-clock: $(FINAL_DIR)/6_final.odb
+	$(call check,clock_func,CHECK_DB=$< CHECK_SPEF=$(FINAL_DIR)/6_final.spef $(CHECK) flow/checks/check_clock.tcl)
+	$(call check,clock_shift,CHECK_DB=$< CHECK_SPEF=$(FINAL_DIR)/6_final.spef CHECK_MODE=shift CHECK_SDC=constraints/shift.sdc $(CHECK) flow/checks/check_clock.tcl)
 
-scan-shift: $(BUILD)/6_final.odb $(BUILD)/scan_chains.tsv
+scan-shift: $(FINAL_DIR)/6_final.odb $(FINAL_DIR)/scan_chains.tsv
 	tclsh tests/scan_shift.tcl $^
 
 # Chains stitched on the global placement, for CI's bad-input test of the scan shift check
@@ -360,17 +428,17 @@ $(GPL_STITCH)/3_1_scan_stitch.odb: $(BUILD)/3_gpl.odb flow/scan_stitch.tcl $(SET
 scan-shift-test: $(GPL_STITCH)/3_1_scan_stitch.odb
 	tclsh tests/scan_shift.tcl -break $< $(GPL_STITCH)/scan_chains.tsv
 
-reset-check: $(BUILD)/6_final.odb
+reset-check: $(FINAL_DIR)/6_final.odb
 	tclsh tests/reset_four_state.tcl $<
 
 reset-check-test: $(BUILD)/1_synth.v
 	tclsh tests/reset_four_state.tcl -break $<
 
 # The core_clk trunk, from the first root buffer to the first tree node
-check-trunk: $(BUILD)/6_final.odb
+check-trunk: $(FINAL_DIR)/6_final.odb
 	@echo "Check trunk"
-	@$(PYTHON) flow/checks/check_trunk.py --def $(BUILD)/6_final.def > $(LOGS)/check_trunk.log 2>&1; \
-		status=$$?; grep -E "^(PASS|FAIL|CHECK) " $(LOGS)/check_trunk.log; exit $$status
+	@$(PYTHON) flow/checks/check_trunk.py --def $(FINAL_DIR)/6_final.def > $(FINAL_LOGS)/check_trunk.log 2>&1; \
+		status=$$?; grep -E "^(PASS|FAIL|CHECK) " $(FINAL_LOGS)/check_trunk.log; exit $$status
 
 checks: check-slots check-area check-clock scan-shift reset-check check-views check-trunk
 
