@@ -23,7 +23,8 @@ CONSTRAINTS := constraints/func.sdc /opt/signoff/sdc.tcl
 .PHONY: all synth floorplan scanswap slice place image check-floorplan check-floorplan-test \
 	cases bench early ci ci-steps gpl clean-flow FORCE stitch cts route eco final gds checks check-tests \
 	check-slots check-area check-clock scan-shift scan-shift-test reset-check reset-check-test \
-	model-test function signoff picture picture-routed views port-margins check-views check-tests-final check-trunk eco-src eco-synth
+	model-test function signoff picture picture-routed views port-margins check-views check-tests-final check-trunk eco-src eco-synth \
+	eco-model-test eco-function slots-area-test
 
 all: place
 
@@ -323,6 +324,17 @@ $(ECO_FLOW)/1_synth.v: $(ECO_FLOW)/1_synth.stamp
 
 eco-synth: $(ECO_FLOW)/1_synth.v
 
+# Function checks of the patched copy: the model's own tests and cases, then sign-off of the
+# design and testbench with mutants
+ECO_FUNCTION_CORES ?= $(NUM_CORES)
+
+eco-model-test: $(ECO_SRC)/applied
+	cd $(ECO_SRC) && $(PYTHON) model/test_extractor_model.py
+	cd $(ECO_SRC) && $(PYTHON) model/extractor_model.py check tests/cases
+
+eco-function: $(ECO_SRC)/applied
+	$(SIGNOFF) run signoff/extractor_eco.toml --only lock,design,bench,mutants --out build/signoff-eco-bench -j $(ECO_FUNCTION_CORES)
+
 # Own checks of targets that signoff does not measure
 CHECK := $(OPENROAD) -threads $(NUM_CORES)
 define check
@@ -375,7 +387,10 @@ check-trunk: $(BUILD)/6_final.odb
 checks: check-slots check-area check-clock scan-shift reset-check check-views check-trunk
 
 # Bad inputs that each own check must reject
-check-tests: $(BUILD)/2_3_slice.odb $(BUILD)/2_1_floorplan.odb check-floorplan-test scan-shift-test reset-check-test
+# The slot and area tests need only the sliced floorplan, so they run during global placement.
+check-tests: slots-area-test check-floorplan-test scan-shift-test reset-check-test
+
+slots-area-test: $(BUILD)/2_3_slice.odb $(BUILD)/2_1_floorplan.odb
 	tests/checks/bad_inputs.sh slots area
 
 # Bad inputs of the checks that need the routed database and its views
@@ -413,18 +428,22 @@ bench:
 	$(SIGNOFF) run signoff/extractor.toml --only lock,design,bench --out build/signoff-bench -j $(NUM_CORES)
 
 # Sign-off: the testbench with coverage and mutants
+FUNCTION_CORES ?= $(NUM_CORES)
 function:
-	$(SIGNOFF) run signoff/extractor.toml --only lock,design,bench,coverage,mutants --out build/signoff-function -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/extractor.toml --only lock,design,bench,coverage,mutants --out build/signoff-function -j $(FUNCTION_CORES)
 
 # Sign-off: constraints and taps on the globally placed database
 early: $(BUILD)/3_gpl.odb
 	$(SIGNOFF) run signoff/extractor.toml --early $< -j $(NUM_CORES)
 
-# Run the RTL sign-off beside the flow, which does not read its results
+# CI
+# The flow runs at 8 threads, the count that built release 1.0, because a placement repeats
+# exactly only at the thread count that made it. The function checks of both releases take the
+# other 7 of the machine's 15 cores, and finish while the flow is still placing.
 ci:
-	$(MAKE) --jobs=2 --output-sync=target ci-steps
+	$(MAKE) --jobs=6 --output-sync=target ci-steps NUM_CORES=8 FUNCTION_CORES=4 ECO_FUNCTION_CORES=3
 
-ci-steps: model-test function gpl check-floorplan early check-tests
+ci-steps: model-test function eco-model-test eco-function gpl check-floorplan early check-tests
 
 # Every stage to GDS, the whole sign-off run and the own checks
 # Both halves run even when the first fails, and either failure fails the target. Give
