@@ -437,9 +437,9 @@ early: $(BUILD)/3_gpl.odb
 	$(SIGNOFF) run signoff/extractor.toml --early $< -j $(NUM_CORES)
 
 # CI
-# The flow runs at 8 threads, the count that built release 1.0, because a placement repeats
-# exactly only at the thread count that made it. The function checks of both releases take the
-# other 7 of the machine's 15 cores, and finish while the flow is still placing.
+# The flow runs at 8 threads, the count that built release 1.0, so that CI repeats the release
+# build's stages at the thread count that made them. The function checks of both releases take
+# the other 7 of the machine's 15 cores.
 ci:
 	$(MAKE) --jobs=6 --output-sync=target ci-steps NUM_CORES=8 FUNCTION_CORES=4 ECO_FUNCTION_CORES=3
 

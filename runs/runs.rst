@@ -308,3 +308,13 @@ Placement figures use ideal clocks. Area is the standard-cell area, macros exclu
      - 
      - 
      - `CI time <ci_time.rst>`_
+   * - .ci/run in a fresh clone, flow at 8 threads with release 1.1's function checks, under load
+     - 411cf36
+     - global placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `CI time <ci_time.rst>`_

@@ -31,10 +31,11 @@ estimates.
 
 Open items, none of which signoff judges:
 
-- CI took 1,452 s on an otherwise idle machine (`.ci/run` of ef40ab8 in a fresh clone with an
-  empty HOME), against the 20-minute aim. Global placement alone took 914 s of it, and how that
-  time divides between its two timing-driven passes was not measured
-  ([CI time](runs/ci_time.rst), [release 1.0](runs/release_1_0.rst)).
+- CI took 1,381 s, measured under load (`.ci/run` of 411cf36 in a fresh clone with an empty
+  HOME, load average 7 to 19), against the 20-minute aim. It took 1,452 s at ef40ab8 on an
+  idle machine. Global placement took 839 s of it. Its two timing-driven iterations and its
+  grid check take about 760 s of the stage, belong to the frozen flow, and gained little from
+  8 threads in place of 4 ([CI time](runs/ci_time.rst)).
 - The ECO stage's detailed route reworks the whole layout, about 30 minutes and 38 GB (2,961 s
   for the whole stage in the closure run), although only the repaired nets' wires are removed.
   The installed router routes every net that has a guide, and narrowing the guides left
@@ -109,7 +110,7 @@ had its stamp streams the GDS once more.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: model tests, sign-off of the design, testbench, coverage and mutants, the flow through global placement, the floorplan check, `signoff --early` on the globally placed database, and the bad-input tests of the own checks |
+| `make ci` | the test command of CI: model tests, sign-off of the design, testbench, coverage and mutants, the model tests and the same sign-off without coverage on release 1.1's patched copy, the flow through global placement, the floorplan check, `signoff --early` on the globally placed database, and the bad-input tests of the own checks |
 | `make gpl` | synthesis, floorplan, scan-flop swap, slices and global placement, where CI's flow stops |
 | `make place` | the same, then timing repair and legal placement |
 | `make gds` | every stage to the routed, filled GDS, with the ECO on the routed database (`make eco`) |
@@ -122,7 +123,8 @@ had its stamp streams the GDS once more.
 | `make cases` | regenerates tests/cases from the reference model |
 
 `NUM_CORES` (default 4) sets the thread count of every stage, and `ROUTE_CORES` (default 12)
-that of detailed routing. A stage reruns when the content of its inputs changes. In the closure
-run, with `NUM_CORES=8`, `make gds` took 3 hours 17 minutes, most of it in the two detailed
-routes, with a peak of 38 GB in the ECO stage, and the whole `signoff run` took another
-47 minutes at `-j 8` ([record](runs/closure_run.rst)).
+that of detailed routing. `make ci` runs the flow at `NUM_CORES=8`, as release 1.0 was built,
+and the function checks of both releases on the other 7 cores. A stage reruns when the content
+of its inputs changes. In the closure run, with `NUM_CORES=8`, `make gds` took 3 hours
+17 minutes, most of it in the two detailed routes, with a peak of 38 GB in the ECO stage, and
+the whole `signoff run` took another 47 minutes at `-j 8` ([record](runs/closure_run.rst)).
