@@ -23,7 +23,8 @@ CONSTRAINTS := constraints/func.sdc /opt/signoff/sdc.tcl
 .PHONY: all synth floorplan scanswap slice place image check-floorplan check-floorplan-test \
 	cases bench early ci ci-steps gpl clean-flow FORCE stitch cts route eco final gds checks check-tests \
 	check-slots check-area check-clock scan-shift scan-shift-test reset-check reset-check-test \
-	model-test function signoff picture picture-routed views port-margins check-views check-tests-final check-trunk eco-src eco-synth
+	model-test function signoff picture picture-routed views port-margins check-views check-tests-final check-trunk eco-src eco-synth \
+	eco-model-test eco-counter-test eco-counter-test-bad
 
 all: place
 
@@ -322,6 +323,22 @@ $(ECO_FLOW)/1_synth.v: $(ECO_FLOW)/1_synth.stamp
 	@grep -E "cells$$|Chip area" $(ECO_FLOW)/reports/synth_stat.txt
 
 eco-synth: $(ECO_FLOW)/1_synth.v
+
+# Patched model's unit tests and the cases it wrote
+eco-model-test: $(ECO_SRC)/applied
+	$(PYTHON) $(ECO_SRC)/model/test_extractor_model.py
+	$(PYTHON) $(ECO_SRC)/model/extractor_model.py check $(ECO_SRC)/tests/cases
+
+# Saturating error counters, on the patched RTL and on NETLIST if it is given
+eco-counter-test: $(ECO_SRC)/applied
+	tclsh tests/counter_saturation.tcl $(ECO_SRC)/rtl
+	$(if $(NETLIST),tclsh tests/counter_saturation.tcl $(NETLIST))
+
+# Release 1.0 wraps every counter, so on its RTL, and on NETLIST (of release 1.0) if it is given,
+# the saturation checks must fail and every other check must pass
+eco-counter-test-bad: $(ECO_SRC)/applied
+	tclsh tests/counter_saturation.tcl -wraps rtl
+	$(if $(NETLIST),tclsh tests/counter_saturation.tcl -wraps $(NETLIST))
 
 # Own checks of targets that signoff does not measure
 CHECK := $(OPENROAD) -threads $(NUM_CORES)
