@@ -9,7 +9,8 @@ with a failing case, and the fix stated in the table is part of the specificatio
 come from the first review of the architecture, and DR-18 to DR-21 from a second review of the
 architecture with those fixes in place. DR-22 came from the netlist simulations of the first
 whole sign-off run, DR-23 from the mutants that survived sign-off's draw, and DR-24 from a
-reading of the shift-mode constraints against the signed-off layout. Every serious finding names
+reading of the shift-mode constraints against the signed-off layout. DR-25 is the failing case
+behind the error counter change of release 1.1. Every serious finding names
 the testbench run or flow run
 that covers it, and the runs are described in the extractor specification, section Verification
 plan.
@@ -198,3 +199,16 @@ plan.
        get an edge in each mode and fails below the netlist's count.
      - clock check in the shift mode (8,275 of 8,275 registers); its bad-input test with
        ``scan_en`` held at the port
+   * - DR-25
+     - Release 1.0's counters all wrap. An input that keeps sending bad beats for a long run
+       takes PROTOCOL_ERRORS past 0xFFFF_FFFF, and 2\ :sup:`32` + 3 errors read back as 3, which
+       looks like a clean stream. PROTOCOL_ERRORS can grow by two in one cycle, so a limit that
+       only stops an add at 0xFFFF_FFFF still wraps 0xFFFF_FFFE plus two to 0.
+     - minor
+     - In release 1.1 PROTOCOL_ERRORS and RECORD_ERRORS saturate at 0xFFFF_FFFF, on the carry of
+       the 33-bit sum of the count and its increment, which also catches an increment of two.
+       WELLS_OUT, FRAMES, INPUT_STALL and OUTPUT_STALL still wrap, because software reads them
+       as differences.
+     - counter saturation test (two errors in one cycle from 0xFFFF_FFFE, a frame and a
+       SNAPSHOT at 0xFFFF_FFFF, the other four counters wrapping), on the patched RTL and on
+       netlists; release 1.0 fails its six saturation checks

@@ -160,8 +160,9 @@ offset                name             access  domain  contents
 0x01C                 OUTPUT_STALL     RO      core    cycles with intensity_tvalid high and
                                                        intensity_tready low
 0x020                 PROTOCOL_ERRORS  RO      core    marker errors and discarded beats of both
-                                                       inputs
-0x024                 RECORD_ERRORS    RO      core    records with a phase of PHASES or more
+                                                       inputs, saturating from release 1.1
+0x024                 RECORD_ERRORS    RO      core    records with a phase of PHASES or more,
+                                                       saturating from release 1.1
 0x100 + 4·(9p + k)    WEIGHT[p][k]     RW      core    bits 9:0 staged weight k of phase p,
                                                        p < PHASES, k = 0 to 8
 ====================  ===============  ======  ======  =============================================
@@ -181,10 +182,16 @@ unmapped.
    2    SNAPSHOT  a write of 1 copies every counter into its read register; reads 0
    ===  ========  ==================================================================
 
-The counters are 32 bits wide, wrap, and are cleared by the core reset. A counter register reads
-the value copied by the last SNAPSHOT, which is 0 after a core reset. PROTOCOL_ERRORS adds the
-pixel and the record errors of a cycle, so it can grow by two in one cycle. Each beat counts at
-most one protocol error, whatever is wrong with it.
+The counters are 32 bits wide and are cleared by the core reset. A counter register reads the
+value copied by the last SNAPSHOT, which is 0 after a core reset. PROTOCOL_ERRORS adds the pixel
+and the record errors of a cycle, so it can grow by two in one cycle. Each beat counts at most one
+protocol error, whatever is wrong with it.
+
+In release 1.1, PROTOCOL_ERRORS and RECORD_ERRORS saturate at 0xFFFF_FFFF and hold there until a
+core reset, so that a long run of faults never reads back as a small error count. From
+0xFFFF_FFFE, a pixel error and a record marker error in the same cycle give 0xFFFF_FFFF. WELLS_OUT,
+FRAMES, INPUT_STALL and OUTPUT_STALL wrap from 0xFFFF_FFFF to 0, because software reads them as
+the difference of two snapshots. Release 1.0 wraps all six counters.
 
 Access rules
 ------------
@@ -291,8 +298,14 @@ Where requests meet
    * - SNAPSHOT in a cycle with counter events
      - the copy holds the events of every earlier cycle; an event of the cycle in which the core
        applies the SNAPSHOT is left for the next one
-   * - counter at 2\ :sup:`32` − 1 and one more event
+   * - WELLS_OUT, FRAMES, INPUT_STALL or OUTPUT_STALL at 2\ :sup:`32` − 1 and one more event
      - wraps to 0
+   * - PROTOCOL_ERRORS or RECORD_ERRORS at 2\ :sup:`32` − 1 and one more event
+     - stays at 2\ :sup:`32` − 1, and every later SNAPSHOT reads it until a core reset (release
+       1.1); wraps to 0 in release 1.0
+   * - PROTOCOL_ERRORS at 2\ :sup:`32` − 2, with a pixel error and a record marker error in the
+       same cycle
+     - 2\ :sup:`32` − 1 (release 1.1); 0 in release 1.0
    * - AHB access to a core-side register while the core is in reset
      - ERROR, decided by the core side while its port_block is asserted; an access to ID
        completes normally

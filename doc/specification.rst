@@ -117,6 +117,21 @@ Each pass is at most nine cycles deep from the read of its record word to the wr
 estimate word that it completes. The passes share the estimate buffer at a fixed offset, so deeper
 pipelining cannot absorb wire delay, and timing must be met by placement.
 
+Counters
+--------
+
+The register bridge keeps the six 32-bit event counters in the core domain and adds each cycle's
+events to them. PROTOCOL_ERRORS takes a pixel error and a record error in the same cycle, so its
+increment is 0, 1 or 2, and every other counter's is 0 or 1. A SNAPSHOT copies all six into their
+read registers in the cycle in which the core applies it.
+
+In release 1.1 the two error counters, PROTOCOL_ERRORS and RECORD_ERRORS, saturate. Each counter
+forms the 33-bit sum of its value and its increment, and an error counter whose sum carries out of
+bit 31 loads 0xFFFF_FFFF. The carry also catches an increment of two from 0xFFFF_FFFE. WELLS_OUT,
+FRAMES, INPUT_STALL and OUTPUT_STALL keep the low 32 bits and wrap, as all six do in release 1.0.
+Reset, SNAPSHOT and the access rules are the same in both releases (extractor interface
+specification, section Register map).
+
 
 Size
 ====
@@ -875,7 +890,8 @@ Testbench runs
 --------------
 
 The testbench has twelve runs, each named by its plusargs as design.json lists them, and the
-sign-off command runs all of them.
+sign-off command runs all of them. Release 1.1 runs them unchanged on its patched RTL. They check
+every counter against the model below the top, and the counter saturation test covers the top.
 
 .. list-table::
    :header-rows: 1
@@ -1046,6 +1062,55 @@ many accesses it took and how many rows it checked. The checker counts accesses 
 check their steps, so a read moved to another step of the same row is left to the buffer units'
 assertions and to the output comparison.
 
+Counter saturation test
+-----------------------
+
+No run of the testbench comes near 2\ :sup:`32` events, so the saturating error counters of
+release 1.1 have a testbench of their own, ``tb/counter_saturation_tb.sv``, which
+``eco/bench.patch`` adds and ``tests/counter_saturation.tcl`` runs. It preloads the six counters
+while the block is idle, by forcing them across one core_clk edge and releasing them. In the RTL
+it forces the register bridge's ``counter`` array. In a netlist it forces the output nets of the
+192 counter flops, which keep their register names (``u_register_bridge.counter[k]``, with
+PROTOCOL_ERRORS in bits 128 to 159 and RECORD_ERRORS in bits 160 to 191), and the script finds
+them in the netlist and writes the forces. Everything else goes through the ports. Errors are
+junk beats between frames and a record of phase 15, and every count is read as software reads it,
+with a SNAPSHOT write to CTRL followed by AHB reads. Each preload is read back first, with
+distinct values in the counters that its step does not use, so a force on the wrong flop fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - step
+     - stimulus
+     - expected after the SNAPSHOT
+   * - pair, from 0xFFFF_FFFD, 0xFFFF_FFFE and 0xFFFF_FFFF
+     - a junk pixel beat and a junk record taken at the same edge, and exactly one cycle in which
+       both error flags are set (checked through the two flags' flops)
+     - PROTOCOL_ERRORS 0xFFFF_FFFF after each; the other counters unchanged
+   * - frame, from 0xFFFF_FFFF in all six
+     - a junk beat on each input, then a frame of R = 3 with one record of phase 15, a 24-cycle
+       pause in the records and an 8-cycle drop of intensity_tready
+     - PROTOCOL_ERRORS and RECORD_ERRORS 0xFFFF_FFFF; each other counter reads n − 1 for the
+       n events (at least one) that the testbench counts at the ports, so 0xFFFF_FFFF plus one
+       gives 0
+   * - snapshot while saturated
+     - one more junk pixel beat
+     - PROTOCOL_ERRORS and RECORD_ERRORS still 0xFFFF_FFFF
+   * - core reset
+     - a core reset of 40 ns
+     - all six 0
+
+Each counter read is one check, named by what its expected value needs: ``saturate`` where an
+error counter's sum passes 0xFFFF_FFFF, ``wrap`` where another counter's does, ``count``
+otherwise, and ``preload`` and ``reset`` for those reads. The RTL runs on Verilator, because
+Icarus cannot elaborate the bit select of the patched counter sums, and a netlist runs on Icarus
+with the kit's cell models, as the scan shift and reset checks do. ``make eco-counter-test`` runs
+the patched RTL, and also ``NETLIST=path`` when it is given. Release 1.0 wraps every counter, so
+``make eco-counter-test-bad`` runs release 1.0's RTL (and a release 1.0 ``NETLIST``) with
+``-wraps``, which passes only when the six saturate checks fail and every other check passes.
+Sign-off's mutants do not count this testbench.
+
 Own scripts
 -----------
 
@@ -1081,3 +1146,7 @@ cases.
    * - ``tests/reset_four_state.tcl``
      - an Icarus simulation of the netlist from an unknown state in which no control output is
        unknown after the resets
+   * - ``tests/counter_saturation.tcl``
+     - release 1.1's error counters saturate and the other counters wrap, on the patched RTL and
+       on a netlist (section Counter saturation test). Its bad input is release 1.0, which
+       ``make eco-counter-test-bad`` repeats.
