@@ -308,3 +308,14 @@ Placement figures use ideal clocks. Area is the standard-cell area, macros exclu
      - 
      - 
      - `CI time <ci_time.rst>`_
+   * - release 1.1 counter saturation test on RTL and netlists, ECO sign-off of design, bench
+       and mutants
+     - 3d3005f
+     - ECO synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `saturating counters <counter_saturation.rst>`_
