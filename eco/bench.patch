@@ -165,7 +165,7 @@
 +
 +  // Streams
 +  // Each beat carries, above its markers, the counter events that its acceptance causes.
-+  logic [51:0] pixel_beat [MAX_PIXELS];
++  logic [50:0] pixel_beat [MAX_PIXELS];
 +  logic [67:0] record_beat [MAX_RECORDS];
 +  int          pixel_next = 0;
 +  int          pixel_end = 0;
@@ -231,7 +231,7 @@
 +  end
 +
 +  task automatic add_pixel(logic [47:0] data, bit first, bit last, bit error);
-+    pixel_beat[pixel_end] = {1'b0, error, last, first, data};
++    pixel_beat[pixel_end] = {error, last, first, data};
 +    pixel_end++;
 +  endtask
 +
@@ -419,7 +419,7 @@
 +    wait_streams(100);
 +    check_counters(1'b1, "");
 +
-+    // A core reset still clears the counters
++    // Check that a core reset still clears the counters
 +    step = "core reset";
 +    @(negedge core_clk);
 +    core_rst_n = 1'b0;

@@ -128,16 +128,21 @@ if {$rtl} {
 }
 
 # Judge the bench's lines
+# Only a summary of the checks shows that the bench ran to its end, so that -wraps cannot pass
+# on a run that stopped before its saturation checks.
 set verdict ""
+set complete 0
 set kinds [dict create]
 foreach line [split [read_file $log] \n] {
   if {[regexp {^CHECK (\S+) .*?: (PASS|FAIL) } $line -> kind result]} {
     dict lappend kinds $kind $result
   } elseif {[regexp {^COUNTER SATURATION (PASS|FAIL)} $line -> verdict]} {
+    set complete [regexp {^COUNTER SATURATION (PASS: \d+ checks|FAIL: \d+ of \d+ checks failed)$} $line]
     puts $line
   }
 }
 if {$verdict eq ""} { fail "the bench gave no verdict, see $log" }
+if {!$complete} { fail "the bench stopped before its end, see $log" }
 foreach kind {saturate wrap} {
   if {![dict exists $kinds $kind]} { fail "the bench made no $kind check, see $log" }
 }
