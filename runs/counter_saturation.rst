@@ -32,11 +32,13 @@ Problems on the way
 Results
 -------
 
-All runs below are of commit 3d3005f's sources (the patches as committed), made by
+All runs below are of commit 9e18d18's sources (the patches as committed), made by
 ``make eco-counter-test NETLIST=build/eco/flow/1_synth.v`` and
 ``make eco-counter-test-bad NETLIST=/var/cache/clean/build/flow/6_final.v``. The ECO's netlist
-came from ``make eco-synth`` (261 s), and release 1.0's from the closure run's build. Each run makes 63
-checks: 24 preload, 3 stimulus, 16 count, 6 saturate, 8 wrap and 6 reset.
+came from ``make eco-synth`` (261 s), and release 1.0's final netlist from a release 1.0 build
+outside this checkout. Each run makes 63 checks: 24 preload, 3 stimulus, 16 count, 6 saturate,
+8 wrap and 6 reset. Verilator simulates the RTL in 0.03 s, and Icarus takes 2 to 3 minutes for a
+netlist.
 
 .. list-table::
    :header-rows: 1
@@ -45,23 +47,23 @@ checks: 24 preload, 3 stimulus, 16 count, 6 saturate, 8 wrap and 6 reset.
    * - design
      - simulator
      - result
-     - time
+     - time, all in
    * - patched RTL (``build/eco/src/rtl``)
      - Verilator
      - 63 of 63 pass
-     - 11 s build, 11 s run
+     - 11 to 16 s, the Verilator build
    * - ECO synthesis (``build/eco/flow/1_synth.v``, 81,568 cells)
      - Icarus
      - 63 of 63 pass
-     - 130 s
+     - 153 s
    * - release 1.0 RTL (``rtl``), with ``-wraps``
      - Verilator
      - the 6 saturate checks fail, 57 pass: bad-input test passes
-     - 13 s build, 13 s run
-   * - release 1.0 final netlist (closure run's ``6_final.v``), with ``-wraps``
+     - 11 to 16 s, the Verilator build
+   * - release 1.0 final netlist (``6_final.v``), with ``-wraps``
      - Icarus
      - the 6 saturate checks fail, 57 pass: bad-input test passes
-     - 173 s
+     - 183 s
 
 On release 1.0 both designs read the same wrapped values:
 
