@@ -24,7 +24,7 @@ CONSTRAINTS := constraints/func.sdc /opt/signoff/sdc.tcl
 	cases bench early ci ci-steps gpl clean-flow FORCE stitch cts route eco final gds checks check-tests \
 	check-slots check-area check-clock scan-shift scan-shift-test reset-check reset-check-test \
 	model-test function signoff picture picture-routed views port-margins check-views check-tests-final check-trunk eco-src eco-synth \
-	eco-model-test eco-function slots-area-test eco-cones eco eco-views eco-checks
+	eco-model-test eco-function slots-area-test eco-cones eco eco-views eco-checks eco-counter-test eco-counter-test-bad
 
 all: place
 
@@ -401,6 +401,17 @@ eco-views: eco
 
 eco-checks: eco
 	$(ECO_MAKE) checks
+
+# Saturating error counters, on the patched RTL and on NETLIST if it is given
+eco-counter-test: $(ECO_SRC)/applied
+	tclsh tests/counter_saturation.tcl $(ECO_SRC)/rtl
+	$(if $(NETLIST),tclsh tests/counter_saturation.tcl $(NETLIST))
+
+# Release 1.0 wraps every counter, so on its RTL, and on NETLIST (of release 1.0) if it is given,
+# the saturation checks must fail and every other check must pass
+eco-counter-test-bad: $(ECO_SRC)/applied
+	tclsh tests/counter_saturation.tcl -wraps rtl
+	$(if $(NETLIST),tclsh tests/counter_saturation.tcl -wraps $(NETLIST))
 
 # Own checks of targets that signoff does not measure
 CHECK := $(OPENROAD) -threads $(NUM_CORES)
