@@ -1150,3 +1150,83 @@ cases.
      - release 1.1's error counters saturate and the other counters wrap, on the patched RTL and
        on a netlist (section Counter saturation test). Its bad input is release 1.0, which
        ``make eco-counter-test-bad`` repeats.
+
+
+Release 1.1 ECO
+===============
+
+Release 1.1 is built as a functional ECO on release 1.0's final database, so that the floorplan,
+placement, clock tree and wiring of everything outside the change stay as release 1.0 signed
+them off. Release 1.0's RTL and scripts are unchanged, and make still rebuilds its database.
+The RTL, testbench and model changes are patches in ``eco/``, which ``make eco-src`` applies to a
+copy under ``build/eco/src``. The copy is synthesized with the frozen synthesis script, and the
+ECO stages then work on release 1.0's ``6_final.odb``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - stage
+     - script
+     - what it does
+   * - cones
+     - ``flow/eco_cones.py``
+     - lists the fan-in cones of the 64 error counter flops (counter bits 128 to 191) in the
+       patched synthesis, back to registers, macros and ports
+   * - 7_1_cones
+     - ``flow/eco_cones.tcl``
+     - copies the cones into the final database, moves each flop's D pin to its new cone,
+       removes the gates that no longer drive anything, places the new cells beside their
+       loads with every other cell locked and removes the wires of every net whose pins changed
+   * - 7_2_route
+     - ``flow/eco_route.tcl``, ``flow/eco_route_def.py``, ``flow/eco_route_check.tcl``
+     - routes the changed nets alone, with every other net held as special wiring, splices their
+       wires into the layout and checks it
+   * - final, GDS
+     - ``flow/finish.tcl``, ``flow/gds.tcl``
+     - fill, final database, netlist, parasitics and GDS, as in the base flow
+
+Registers keep their names through the flow, so the new cones are joined to the database by
+their drivers' names. The 64 flops keep their places, scan chains and clock branches. No clock
+gate enable changes, because the register bridge's counters are clocked by ungated branches of
+core_clk, so the clock tree is not excepted from the frozen check.
+
+Cost of the change
+------------------
+
+The cost was derived from the patched synthesis and release 1.0's final database before the ECO
+was routed, and the ECO's sign-off configuration holds these figures as its own goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - figure
+     - value
+     - origin
+   * - cells added
+     - 282
+     - the 64 flops' fan-in cones in the patched synthesis
+   * - cells removed
+     - 220
+     - release 1.0's cone gates left without loads, every one a synthesized gate
+   * - cells moved
+     - 0
+     - every existing cell is locked while the new cells are legalized
+   * - new nets
+     - 282
+     - one output net for each new cell, 64 of them on the flops' D pins
+   * - existing nets with changed pins
+     - 132
+     - 68 that also feed the new cones (the 64 counter outputs, the pixel and record marker
+       error flags, the record phase error flag and the core reset) and 64 that lose a removed
+       gate but still drive other logic
+   * - nets removed
+     - 220
+     - the removed gates' output nets
+   * - nets rerouted, at most
+     - 634
+     - the 414 new and changed nets that are routed again and the 220 removed nets
+
+The new cells take the place of 984 filler cells near the register bridge, which the finishing
+script's filler placement refills. Fillers are not counted as cells by the frozen check.

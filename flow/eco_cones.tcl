@@ -175,9 +175,28 @@ foreach pass {1 2 3 4 5 6 7 8} {
     }
   }
 }
+# Only fillers within 10 um of the cones' first places give way, since recreating all of them
+# takes minutes.
+set margin [expr {10 * [$block getDbUnitsPerMicron]}]
+set window_x_low 1e12
+set window_y_low 1e12
+set window_x_high -1e12
+set window_y_high -1e12
+foreach inst $new_insts {
+  lassign [$inst getLocation] x y
+  set window_x_low [expr {min($window_x_low, $x - $margin)}]
+  set window_y_low [expr {min($window_y_low, $y - $margin)}]
+  set window_x_high [expr {max($window_x_high, $x + $margin)}]
+  set window_y_high [expr {max($window_y_high, $y + $margin)}]
+}
+foreach inst $new_insts {
+  if {![$inst isPlaced]} { utl::error FLW 86 "[$inst getName] connects to nothing placed" }
+}
 set fillers {}
 foreach inst [$block getInsts] {
-  if {[string match FILLER* [[$inst getMaster] getName]]} {
+  lassign [$inst getLocation] x y
+  set in_window [expr {$x >= $window_x_low && $x <= $window_x_high && $y >= $window_y_low && $y <= $window_y_high}]
+  if {$in_window && [string match FILLER* [[$inst getMaster] getName]]} {
     lappend fillers [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     odb::dbInst_destroy $inst
   } elseif {[lsearch -exact $new_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
@@ -236,6 +255,12 @@ foreach net [$block getNets] {
     lappend touched $name
   }
 }
+
+# Remove the wires of the changed nets, which still reach pins that are gone
+foreach name $touched {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
 set stream [open $build_dir/eco_nets.txt w]
 puts $stream [join [lsort $touched] \n]
 close $stream
@@ -251,3 +276,4 @@ close $summary
 puts "ECO cones: [llength $new_insts] added, [llength $removed] removed, $moved moved, [llength $touched] nets to route"
 
 write_db $build_dir/7_1_cones.odb
+write_def $build_dir/7_1_cones.def
