@@ -34,6 +34,9 @@ if {![design_is_routed -verbose]} {
   incr unrouted
 }
 
+# Check the placement of new and moved cells
+check_placement -verbose
+
 # Check antennas
 # The kit's technology LEF has no antenna rules, so this walks the wires of every net and
 # reports nothing.
