@@ -15,11 +15,13 @@ if {[info exists ::env(PYTHON_EXE)]} { set python $::env(PYTHON_EXE) }
 
 # Hold every net off the list as special wiring
 # The router then sees those wires only as fixed shapes and routes the listed nets alone. The
-# scratch session reads DEF, because reading the routed database in such a session has crashed.
+# scratch session reads DEF, because reading the routed database in such a session has been
+# seen to crash.
 puts "ECO route: holding every net not listed in $net_list"
 puts [exec $python flow/eco_route_def.py hold --input $input_def --nets $net_list \
   --lef $technology_lef --output $work_dir/held.def]
 
+# Read the held design
 read_lef $technology_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_def $work_dir/held.def

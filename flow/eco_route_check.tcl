@@ -13,6 +13,7 @@ file mkdir $work_dir
 set python python3
 if {[info exists ::env(PYTHON_EXE)]} { set python $::env(PYTHON_EXE) }
 
+# Read the routed design
 read_lef $technology_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_def $output_def

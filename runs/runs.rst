@@ -308,3 +308,23 @@ Placement figures use ideal clocks. Area is the standard-cell area, macros exclu
      - 
      - 
      - `CI time <ci_time.rst>`_
+   * - ECO route of 205 nets, every other net held as special wiring, release 1.0's DEF
+     - 785503e
+     - ECO detailed route and its check
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - `ECO special nets <eco_special_nets.rst>`_
+   * - ECO route of two new buffers' 4 nets, held as above
+     - 785503e
+     - ECO detailed route and its check
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - `ECO special nets <eco_special_nets.rst>`_

@@ -38,7 +38,10 @@ Open items, none of which signoff judges:
 - The ECO stage's detailed route reworks the whole layout, about 30 minutes and 38 GB (2,961 s
   for the whole stage in the closure run), although only the repaired nets' wires are removed.
   The installed router routes every net that has a guide, and narrowing the guides left
-  violations or saved nothing ([record](runs/eco_incremental.rst)).
+  violations or saved nothing ([record](runs/eco_incremental.rst)). Holding every other net as
+  special wiring routed 205 nets of release 1.0's layout alone in 441 s at 3.8 GB, with 0
+  violations and every held net unchanged (`flow/eco_route.tcl`,
+  [record](runs/eco_special_nets.rst)), but the ECO stage does not call it yet.
 - The placement, clock-tree and global-route stages still read their constraints before any
   parasitics, so their port budgets count from a register picked without wires. The ECO stage,
   which repairs last, and the finish stage read the routed parasitics first.
