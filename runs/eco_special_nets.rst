@@ -129,6 +129,10 @@ timed with ``/usr/bin/time -f "%e s %M kB"``.
      - 
      - passed
 
+The route and check runs above used the scripts of 785503e and c5c6df3. The buffer case was run
+again with those of 2d3d323, which differ only in comments: the route took 115 s at 3.33 GB, the
+check passed in 97 s, and the routed DEF was byte-for-byte the same as before.
+
 The cone's route, from its log::
 
     eco_route_def: 93259 nets held as special wiring (1933488 shapes), 205 nets left to route, ...
