@@ -24,7 +24,7 @@ CONSTRAINTS := constraints/func.sdc /opt/signoff/sdc.tcl
 	cases bench early ci ci-steps gpl clean-flow FORCE stitch cts route eco final gds checks check-tests \
 	check-slots check-area check-clock scan-shift scan-shift-test reset-check reset-check-test \
 	model-test function signoff picture picture-routed views port-margins check-views check-tests-final check-trunk eco-src eco-synth \
-	eco-model-test eco-function slots-area-test eco-cones eco eco-views eco-checks eco-counter-test eco-counter-test-bad
+	eco-model-test eco-function slots-area-test eco-cones eco-route eco eco-views eco-checks eco-counter-test eco-counter-test-bad
 
 all: place
 
@@ -366,6 +366,22 @@ $(ECO_FLOW)/7_1_cones.odb: $(ECO_FLOW)/7_1_cones.stamp
 
 eco-cones: $(ECO_FLOW)/7_1_cones.odb
 
+# The changed nets routed alone, every other net held as it is
+$(ECO_FLOW)/7_2_route.stamp: $(ECO_FLOW)/7_1_cones.odb FORCE
+	$(call stamp,$@,$(ECO_FLOW)/7_1_cones.def $(ECO_FLOW)/eco_nets.txt flow/eco_route.tcl flow/eco_route_def.py \
+		flow/eco_route_check.tcl $(SETTINGS),openroad -version; echo $(NUM_CORES))
+
+$(ECO_FLOW)/7_2_route.odb: $(ECO_FLOW)/7_2_route.stamp
+	@$(PYTHON) flow/eco_removed_check.py --config signoff/extractor_eco.toml --removed $(ECO_FLOW)/eco_removed.txt
+	$(call run,7_2_route,env BUILD_DIR=$(ECO_FLOW) ECO_DEF=$(ECO_FLOW)/7_1_cones.def ECO_NETS=$(ECO_FLOW)/eco_nets.txt \
+		ECO_OUTPUT=$(ECO_FLOW)/7_2_route.def $(OPENROAD) flow/eco_route.tcl,$(ECO_LOGS))
+	@grep "^ECO route: " $(ECO_LOGS)/7_2_route.log
+	$(call run,7_2_route_check,env BUILD_DIR=$(ECO_FLOW) ECO_DEF=$(ECO_FLOW)/7_1_cones.def ECO_NETS=$(ECO_FLOW)/eco_nets.txt \
+		ECO_OUTPUT=$(ECO_FLOW)/7_2_route.def ECO_DB=$@ $(OPENROAD) flow/eco_route_check.tcl,$(ECO_LOGS))
+	@grep "^ECO route check: " $(ECO_LOGS)/7_2_route_check.log
+
+eco-route: $(ECO_FLOW)/7_2_route.odb
+
 # Fill and final views of the ECO's layout, with the base flow's own finishing script
 # finish.tcl reads 5_3_eco.odb from its build folder, so the routed ECO takes that name there.
 $(ECO_FLOW)/6_final.stamp: $(ECO_FLOW)/7_2_route.odb FORCE
@@ -522,17 +538,28 @@ early: $(BUILD)/3_gpl.odb
 ci:
 	$(MAKE) --jobs=6 --output-sync=target ci-steps NUM_CORES=8 FUNCTION_CORES=4 ECO_FUNCTION_CORES=3
 
-ci-steps: model-test function eco-model-test eco-function gpl check-floorplan early check-tests
+ci-steps: model-test function eco-model-test eco-function eco-counter-test eco-counter-test-bad gpl check-floorplan early check-tests
 
-# Every stage to GDS, the whole sign-off run and the own checks
-# Both halves run even when the first fails, and either failure fails the target. Give
-# SIGNOFF_FLAGS=--record to rewrite runs/signoff.csv from the run.
+# Every stage to GDS for release 1.0 and its ECO, both sign-off runs and the own checks
+# The two sign-off runs go in the background, each on SIGNOFF_CORES threads, while the own checks
+# run one after another beside them. Every part runs even when another fails, and any failure
+# fails the target. Give SIGNOFF_FLAGS=--record to rewrite runs/signoff.csv from the runs.
 SIGNOFF_FLAGS ?=
-signoff: $(BUILD)/6_final.gds
+SIGNOFF_CORES ?= 6
+signoff: $(BUILD)/6_final.gds eco
 	@status=0; \
-	$(SIGNOFF) run signoff/extractor.toml --out build/signoff-full -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/extractor.toml --out build/signoff-full -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+		> build/signoff-full.log 2>&1 & base=$$!; \
+	$(SIGNOFF) run signoff/extractor_eco.toml --out build/signoff-eco -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+		> build/signoff-eco.log 2>&1 & eco=$$!; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) check-tests-final || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	$(MAKE) eco-counter-test NETLIST=$(ECO_FLOW)/6_final.v || status=1; \
+	wait $$base || status=1; \
+	echo "Release 1.0 sign-off:"; tail -4 build/signoff-full.log; \
+	wait $$eco || status=1; \
+	echo "Release 1.1 sign-off:"; tail -4 build/signoff-eco.log; \
 	exit $$status
 
 clean-flow:
