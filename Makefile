@@ -371,13 +371,29 @@ $(ECO_FLOW)/7_2_route.stamp: $(ECO_FLOW)/7_1_cones.odb FORCE
 	$(call stamp,$@,$(ECO_FLOW)/7_1_cones.def $(ECO_FLOW)/eco_nets.txt flow/eco_route.tcl flow/eco_route_def.py \
 		flow/eco_route_check.tcl $(SETTINGS),openroad -version; echo $(NUM_CORES))
 
+# A violation against a held wire can't be mended by moving the new one alone, so after a short
+# first pass the held nets that the router names in its violations join the list, and the route
+# runs again from the same input with the full iteration count.
+ECO_ROUTE_ENV = env BUILD_DIR=$(ECO_FLOW) ECO_DEF=$(ECO_FLOW)/7_1_cones.def ECO_NETS=$(ECO_FLOW)/route_nets.txt \
+	ECO_OUTPUT=$(ECO_FLOW)/7_2_route.def
+
 $(ECO_FLOW)/7_2_route.odb: $(ECO_FLOW)/7_2_route.stamp
 	@$(PYTHON) flow/eco_removed_check.py --config signoff/extractor_eco.toml --removed $(ECO_FLOW)/eco_removed.txt
-	$(call run,7_2_route,env BUILD_DIR=$(ECO_FLOW) ECO_DEF=$(ECO_FLOW)/7_1_cones.def ECO_NETS=$(ECO_FLOW)/eco_nets.txt \
-		ECO_OUTPUT=$(ECO_FLOW)/7_2_route.def $(OPENROAD) flow/eco_route.tcl,$(ECO_LOGS))
-	@grep "^ECO route: " $(ECO_LOGS)/7_2_route.log
-	$(call run,7_2_route_check,env BUILD_DIR=$(ECO_FLOW) ECO_DEF=$(ECO_FLOW)/7_1_cones.def ECO_NETS=$(ECO_FLOW)/eco_nets.txt \
-		ECO_OUTPUT=$(ECO_FLOW)/7_2_route.def ECO_DB=$@ $(OPENROAD) flow/eco_route_check.tcl,$(ECO_LOGS))
+	@cp $(ECO_FLOW)/eco_nets.txt $(ECO_FLOW)/route_nets.txt
+	@for pass in 1 2; do \
+		echo "Running 7_2_route, pass $$pass, $$(wc -l < $(ECO_FLOW)/route_nets.txt) nets"; \
+		log=$(ECO_LOGS)/7_2_route_$$pass.log; \
+		/usr/bin/time -f "7_2_route pass $$pass: %e s, %M kB peak" -o $(ECO_LOGS)/7_2_route_$$pass.time \
+			$(ECO_ROUTE_ENV) ECO_ROUTE_ITERATIONS=$$([ $$pass -eq 1 ] && echo 10 || echo 30) \
+			$(OPENROAD) flow/eco_route.tcl > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+		cat $(ECO_LOGS)/7_2_route_$$pass.time; grep "^ECO route: " $$log; \
+		grep -q "^ECO route: 0 violations" $$log && break; \
+		[ $$pass -lt 2 ] || { echo "ECO route: violations left after the last pass"; exit 1; }; \
+		$(PYTHON) flow/eco_route_def.py widen --nets $(ECO_FLOW)/route_nets.txt \
+			--report $(ECO_FLOW)/reports/eco_route_drc.rpt --output $(ECO_FLOW)/route_nets.next || exit 1; \
+		mv $(ECO_FLOW)/route_nets.next $(ECO_FLOW)/route_nets.txt; \
+	done
+	$(call run,7_2_route_check,$(ECO_ROUTE_ENV) ECO_DB=$@ $(OPENROAD) flow/eco_route_check.tcl,$(ECO_LOGS))
 	@grep "^ECO route check: " $(ECO_LOGS)/7_2_route_check.log
 
 eco-route: $(ECO_FLOW)/7_2_route.odb
@@ -541,25 +557,30 @@ ci:
 ci-steps: model-test function eco-model-test eco-function eco-counter-test eco-counter-test-bad gpl check-floorplan early check-tests
 
 # Every stage to GDS for release 1.0 and its ECO, both sign-off runs and the own checks
-# The two sign-off runs go in the background, each on SIGNOFF_CORES threads, while the own checks
-# run one after another beside them. Every part runs even when another fails, and any failure
-# fails the target. Give SIGNOFF_FLAGS=--record to rewrite runs/signoff.csv from the runs.
+# Release 1.0's sign-off run starts in the background once its GDS is streamed, and the ECO's
+# once the ECO is built, each on SIGNOFF_CORES threads. The own checks run one after another
+# beside them. Every part runs even when another fails, and any failure fails the target. Give
+# SIGNOFF_FLAGS=--record to rewrite runs/signoff.csv from the runs.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 6
-signoff: $(BUILD)/6_final.gds eco
+signoff: $(BUILD)/6_final.gds
 	@status=0; \
+	echo "Starting release 1.0's sign-off run, log in build/signoff-full.log"; \
 	$(SIGNOFF) run signoff/extractor.toml --out build/signoff-full -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
 		> build/signoff-full.log 2>&1 & base=$$!; \
-	$(SIGNOFF) run signoff/extractor_eco.toml --out build/signoff-eco -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
-		> build/signoff-eco.log 2>&1 & eco=$$!; \
+	eco=; \
+	if $(MAKE) eco; then \
+		echo "Starting release 1.1's sign-off run, log in build/signoff-eco.log"; \
+		$(SIGNOFF) run signoff/extractor_eco.toml --out build/signoff-eco -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+			> build/signoff-eco.log 2>&1 & eco=$$!; \
+	else status=1; fi; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) check-tests-final || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) eco-counter-test NETLIST=$(ECO_FLOW)/6_final.v || status=1; \
 	wait $$base || status=1; \
 	echo "Release 1.0 sign-off:"; tail -4 build/signoff-full.log; \
-	wait $$eco || status=1; \
-	echo "Release 1.1 sign-off:"; tail -4 build/signoff-eco.log; \
+	if [ -n "$$eco" ]; then wait $$eco || status=1; echo "Release 1.1 sign-off:"; tail -4 build/signoff-eco.log; fi; \
 	exit $$status
 
 clean-flow:

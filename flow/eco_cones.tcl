@@ -214,6 +214,7 @@ foreach inst [$block getInsts] {
 # Put back every filler that no new cell overlaps
 set boxes [lmap inst $new_insts { $inst getBBox }]
 set kept 0
+set given_way {}
 foreach filler $fillers {
   lassign $filler name master_name location orient
   set master [$db findMaster $master_name]
@@ -227,7 +228,10 @@ foreach filler $fillers {
       break
     }
   }
-  if {!$clear} continue
+  if {!$clear} {
+    lappend given_way $filler
+    continue
+  }
   set inst [odb::dbInst_create $block $master $name]
   $inst setOrient $orient
   $inst setLocation $x $y
@@ -235,6 +239,37 @@ foreach filler $fillers {
   incr kept
 }
 puts "ECO cones: [expr {[llength $fillers] - $kept}] of [llength $fillers] fillers give way"
+
+# Fill the sites that the new cells left free
+# Each filler that gave way is replaced by one-site fillers of its own flavor wherever no new
+# cell stands. The finishing script's filler placement would name its cells after row and count,
+# as the kept fillers already are, so these take a prefix of their own.
+set filler_index 0
+foreach filler $given_way {
+  lassign $filler name master_name location orient
+  set master [$db findMaster $master_name]
+  set single [$db findMaster [regsub {FILLER_} $master_name {FILLERxp5_}]]
+  set site_width [$single getWidth]
+  lassign $location x y
+  set x_high [expr {$x + [$master getWidth]}]
+  for {set site_x $x} {$site_x < $x_high} {incr site_x $site_width} {
+    set free 1
+    foreach box $boxes {
+      if {$site_x < [$box xMax] && $site_x + $site_width > [$box xMin] && $y < [$box yMax] && $y + [$master getHeight] > [$box yMin]} {
+        set free 0
+        break
+      }
+    }
+    if {!$free} continue
+    set inst [odb::dbInst_create $block $single ECO_FILLER_$filler_index]
+    incr filler_index
+    $inst setOrient $orient
+    $inst setLocation $site_x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "ECO cones: $filler_index one-site fillers fill the free sites"
+
 global_connect
 check_placement -verbose
 

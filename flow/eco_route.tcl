@@ -35,11 +35,13 @@ set_global_routing_layer_adjustment M3 0.35
 # Route the listed nets
 # Pin access runs once, ahead of the global route, and the detailed route takes its access
 # points from the database. Over every cell of the die it is most of the session's time.
+set iterations 30
+if {[info exists ::env(ECO_ROUTE_ITERATIONS)]} { set iterations $::env(ECO_ROUTE_ITERATIONS) }
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/eco_route_congestion.rpt -verbose
 detailed_route \
   -no_pin_access \
-  -droute_end_iter 30 \
+  -droute_end_iter $iterations \
   -output_drc $report_dir/eco_route_drc.rpt \
   -verbose 1
 

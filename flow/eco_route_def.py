@@ -271,10 +271,25 @@ def hold(arguments):
 
     kept = []
     moved = []
+    stripped = 0
     shape_count = 0
     found = set()
     for name, entry in entries:
-        if name in routed or name in special_names:
+        if name in special_names:
+            kept.append(entry)
+            found.add(name)
+            continue
+        if name in routed:
+            # Route a listed net from scratch, since the router keeps the wiring it is given
+            text = " ".join(line.strip() for line in entry)
+            tokens = re.sub(r"\(", " ( ", re.sub(r"\)", " ) ", text)).split()
+            start = wiring_start(tokens)
+            if start is not None:
+                header = tokens[:start]
+                if header and header[-1] == "+":
+                    header = header[:-1]
+                entry = ["    " + " ".join(header) + " ;\n"]
+                stripped += 1
             kept.append(entry)
             found.add(name)
             continue
@@ -327,7 +342,8 @@ def hold(arguments):
             stream.writelines(entry)
         stream.writelines(lines[net_end:])
     log(f"{len(moved)} nets held as special wiring ({shape_count} shapes), "
-        f"{len(found - special_names)} nets left to route, written to {arguments.output}")
+        f"{len(found - special_names)} nets left to route ({stripped} with their old wiring removed), "
+        f"written to {arguments.output}")
 
 
 def splice(arguments):
@@ -419,6 +435,24 @@ def compare(arguments):
         sys.exit(1)
 
 
+def widen(arguments):
+    names = read_net_list(arguments.nets)
+    listed = set(names)
+    added = []
+    with open(arguments.report) as stream:
+        for line in stream:
+            if not line.strip().startswith("srcs:"):
+                continue
+            for token in line.split()[1:]:
+                kind, _, name = token.partition(":")
+                if kind == "net" and name not in listed and name not in ("VDD", "VSS"):
+                    listed.add(name)
+                    added.append(name)
+    with open(arguments.output, "w") as stream:
+        stream.write("\n".join(names + added) + "\n")
+    log(f"{len(added)} held nets in the router's violations join the {len(names)} listed nets")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -437,8 +471,12 @@ def main():
     command.add_argument("--after", required=True)
     command.add_argument("--routed")
     command.add_argument("--nets", required=True)
+    command = commands.add_parser("widen")
+    command.add_argument("--nets", required=True)
+    command.add_argument("--report", required=True)
+    command.add_argument("--output", required=True)
     arguments = parser.parse_args()
-    {"hold": hold, "splice": splice, "compare": compare}[arguments.command](arguments)
+    {"hold": hold, "splice": splice, "compare": compare, "widen": widen}[arguments.command](arguments)
 
 
 if __name__ == "__main__":
