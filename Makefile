@@ -398,13 +398,25 @@ $(ECO_FLOW)/7_2_route.odb: $(ECO_FLOW)/7_2_route.stamp
 
 eco-route: $(ECO_FLOW)/7_2_route.odb
 
+# The routed nets written into the start database
+# The route check's database is read from DEF, and extraction of such a database does not match
+# the base flow's, so the listed nets' wires go into the placed database instead.
+$(ECO_FLOW)/7_3_native.stamp: $(ECO_FLOW)/7_2_route.odb FORCE
+	$(call stamp,$@,$(ECO_FLOW)/7_1_cones.odb $(ECO_FLOW)/7_2_route.def $(ECO_FLOW)/route_nets.txt \
+		flow/eco_route_native.tcl flow/def_nets_equal.py $(SETTINGS),openroad -version)
+
+$(ECO_FLOW)/7_3_native.odb: $(ECO_FLOW)/7_3_native.stamp
+	$(call run,7_3_native,$(ECO_ROUTE_ENV) ECO_START_DB=$(ECO_FLOW)/7_1_cones.odb ECO_DB=$@ \
+		$(OPENROAD) flow/eco_route_native.tcl,$(ECO_LOGS))
+	@grep -E "^(ECO route native|Nets): " $(ECO_LOGS)/7_3_native.log
+
 # Fill and final views of the ECO's layout, with the base flow's own finishing script
 # finish.tcl reads 5_3_eco.odb from its build folder, so the routed ECO takes that name there.
-$(ECO_FLOW)/6_final.stamp: $(ECO_FLOW)/7_2_route.odb FORCE
+$(ECO_FLOW)/6_final.stamp: $(ECO_FLOW)/7_3_native.odb FORCE
 	$(call stamp,$@,$< flow/finish.tcl $(SETTINGS) $(CONSTRAINTS),openroad -version)
 
 $(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/6_final.stamp
-	ln -sfn 7_2_route.odb $(ECO_FLOW)/5_3_eco.odb
+	ln -sfn 7_3_native.odb $(ECO_FLOW)/5_3_eco.odb
 	$(call run,eco_final,env BUILD_DIR=$(ECO_FLOW) $(OPENROAD) flow/finish.tcl,$(ECO_LOGS))
 	@grep "^Finish: " $(ECO_LOGS)/eco_final.log
 
