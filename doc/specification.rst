@@ -1180,8 +1180,13 @@ ECO stages then work on release 1.0's ``6_final.odb``.
        loads with every other cell locked and removes the wires of every net whose pins changed
    * - 7_2_route
      - ``flow/eco_route.tcl``, ``flow/eco_route_def.py``, ``flow/eco_route_check.tcl``
-     - routes the changed nets alone, with every other net held as special wiring, splices their
-       wires into the layout and checks it
+     - routes the changed nets alone, with every other net held as special wiring, and checks
+       the spliced layout. A held net that the router names in a violation after the first,
+       short pass joins the list without its old wires, and the route runs once more.
+   * - 7_3_native
+     - ``flow/eco_route_native.tcl``, ``flow/def_nets_equal.py``
+     - writes the routed nets' wires into the placed database, so that every held net keeps
+       release 1.0's own wires, and checks that it gives the checked route's DEF exactly
    * - final, GDS
      - ``flow/finish.tcl``, ``flow/gds.tcl``
      - fill, final database, netlist, parasitics and GDS, as in the base flow
@@ -1224,9 +1229,13 @@ was routed, and the ECO's sign-off configuration holds these figures as its own 
    * - nets removed
      - 220
      - the removed gates' output nets
+   * - held nets routed again
+     - 1
+     - core_clk_group_68, a clock net whose M2 wire shorts the output pin access of one new
+       cell, named by the router in a trial route of release 1.0's database
    * - nets rerouted, at most
-     - 634
-     - the 414 new and changed nets that are routed again and the 220 removed nets
+     - 635
+     - the 414 new and changed nets, the one held net and the 220 removed nets
 
 The new cells take the place of 984 filler cells near the register bridge, which the finishing
 script's filler placement refills. Fillers are not counted as cells by the frozen check.

@@ -158,4 +158,4 @@ max = 220
 
 [[goal]]
 figure = "nets_rerouted"
-max = 634
+max = 635
