@@ -470,9 +470,11 @@ endef
 check-slots: $(FINAL_DIR)/6_final.odb $(FINAL_DIR)/slots.tsv
 	$(call check,slots,CHECK_DB=$< CHECK_SLOTS=$(FINAL_DIR)/slots.tsv $(CHECK) flow/checks/check_slots.tcl)
 
+# The outline and starting utilization follow release 1.0's synthesis, which the floorplan
+# recorded, so both area checks read that netlist for the ECO's layout as well.
 check-area: $(BUILD)/2_1_floorplan.odb $(FINAL_DIR)/6_final.odb
-	$(call check,area_floorplan,CHECK_DB=$(BUILD)/2_1_floorplan.odb CHECK_NETLIST=$(FINAL_DIR)/1_synth.v $(CHECK) flow/checks/check_area.tcl)
-	$(call check,area_final,CHECK_DB=$(FINAL_DIR)/6_final.odb CHECK_NETLIST=$(FINAL_DIR)/1_synth.v $(CHECK) flow/checks/check_area.tcl)
+	$(call check,area_floorplan,CHECK_DB=$(BUILD)/2_1_floorplan.odb CHECK_NETLIST=$(BUILD)/1_synth.v $(CHECK) flow/checks/check_area.tcl)
+	$(call check,area_final,CHECK_DB=$(FINAL_DIR)/6_final.odb CHECK_NETLIST=$(BUILD)/1_synth.v $(CHECK) flow/checks/check_area.tcl)
 
 check-clock: $(FINAL_DIR)/6_final.odb
 	$(call check,clock_func,CHECK_DB=$< CHECK_SPEF=$(FINAL_DIR)/6_final.spef $(CHECK) flow/checks/check_clock.tcl)
