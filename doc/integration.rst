@@ -10,8 +10,11 @@ Views
 -----
 
 ``make views`` writes every view into ``build/views`` from the final database, and
-``make check-views`` reads them back and holds them to the layout. Both are part of
-``make signoff``. ``make port-margins`` times the block flat from the views (see Timing
+``make check-views`` reads them back and holds them to the layout. ``make eco-views`` and
+``make eco-checks`` do the same for release 1.1 into ``build/eco/views``, from the ECO's final
+database. Release 1.1 keeps release 1.0's outline, pins, placement outside the change and clock
+tree, so its abstract and pin table are release 1.0's, and only its netlist, parasitics, timing
+models and GDS are new. All of these are part of ``make signoff``. ``make port-margins`` times the block flat from the views (see Timing
 budgets). Release 1.0's views come from the closure run's build, and the release record
 (Release 1.0: release sign-off, hand-off views and a new user's walk) lists each file with its
 size and what it was checked against.

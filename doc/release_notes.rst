@@ -1,6 +1,53 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 makes the two error counters, PROTOCOL_ERRORS and RECORD_ERRORS, saturate at
+0xFFFF_FFFF instead of wrapping, so that a long run of faults can never read back as a small
+count. WELLS_OUT, FRAMES, INPUT_STALL and OUTPUT_STALL still wrap, and reset, SNAPSHOT and the
+access rules are as in release 1.0 (`Extractor interface <interface.rst>`_, section Register
+map).
+
+The change is a functional ECO on release 1.0's final database. Release 1.0's RTL, testbench,
+model and flow scripts are unchanged, so make still builds release 1.0. The RTL, testbench and
+model changes are the patches in ``eco/``, and the ECO stages are in ``flow/eco_*`` and
+``flow/def_nets_equal.py`` (`Specification <specification.rst>`_, section Release 1.1 ECO).
+The ECO's sign-off configuration is ``signoff/extractor_eco.toml``, with the same locked limits,
+a frozen table that holds ports, pins, pin order, outline, placement and clock tree to release
+1.0's, and the cost of the change as its own goals.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL: the register bridge forms a 33-bit sum for each counter, and an error counter whose sum
+  carries out of bit 31 loads 0xFFFF_FFFF (``eco/rtl.patch``).
+- Model: the two error counters saturate, with unit tests (``eco/model.patch``).
+- Testbench: an own counter saturation testbench preloads the counters by force, sends the
+  errors through the ports and reads the counts after a SNAPSHOT, on the patched RTL and on a
+  netlist (``eco/bench.patch``, ``make eco-counter-test``). Release 1.0 is its bad input.
+- Layout: the 64 counter flops' fan-in cones from the patched synthesis replace the old ones in
+  release 1.0's final database. The new cells are placed with every other cell locked, and only
+  the changed nets are routed, with every other net held as it is.
+- CI runs the flow at 8 threads and adds release 1.1's model tests, sign-off of design, bench
+  and mutants on the patched RTL, and the counter test on the patched RTL.
+
+Figures and status
+~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is not signed off. ``make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_FLAGS=--record``
+at commit 2562171, over a copy of release 1.0's database, passed every check of release 1.1
+but routing and DRC, which found 13 corner spacing violations and 6 DRC markers between wires
+that the ECO route drew and held wires (`Release 1.1 <../runs/release_1_1.rst>`_). Frozen and the
+goals passed: 282 cells added, 220 removed, 0 moved and 635 nets rerouted, as the specification
+derives them. Worst setup at SS (+7.4 ps), worst hold at FF (+6.0 ps), clock insertion and skew
+and static drop are release 1.0's. The ECO's own checks and the counter test passed.
+
+Not run for release 1.1: ``signoff run --release``, coverage of the saturating logic by the
+sign-off bench (which cannot reach a saturated counter), and a rebuild of release 1.0 from an
+empty build folder (`Repeatable builds <../runs/repeatable_builds.rst>`_).
+
 Release 1.0
 -----------
 

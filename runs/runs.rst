@@ -349,3 +349,34 @@ Placement figures use ideal clocks. Area is the standard-cell area, macros exclu
      - 0
      - 
      - `ECO special nets <eco_special_nets.rst>`_
+   * - clean build of 63ca328, compared stage by stage with the closure run's build
+     - 63ca328
+     - detailed route, killed by the out-of-memory killer
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `repeatable builds <repeatable_builds.rst>`_
+   * - make signoff with --record over the closure run's database: release 1.0 (SIGNOFF PASS,
+       27 passed) and release 1.1's ECO (SIGNOFF FAIL, routing and DRC)
+     - 2562171
+     - release 1.1 GDS and both sign-off runs
+     - +7.4
+     - 0
+     - +6.0
+     - 0
+     - 13 rule violations, 6 DRC markers (release 1.1)
+     - 11,401.9 (release 1.1)
+     - `release 1.1 <release_1_1.rst>`_
+   * - make eco-checks on release 1.1's database (every own check passed)
+     - 0f5a543
+     - own checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `release 1.1 <release_1_1.rst>`_

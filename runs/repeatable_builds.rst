@@ -1,0 +1,92 @@
+Repeatable builds
+=================
+
+A release is only as good as the database that its commit rebuilds, and release 1.1's ECO starts
+from release 1.0's final database. An earlier clean rebuild of commit 63ca328, made with
+``make signoff NUM_CORES=8 ROUTE_CORES=12`` into a build folder that is not on this machine,
+passed sign-off but did not give back the released layout: setup at SS +7.0 ps against +7.4 ps,
+hold at FF +8.2 ps against +6.0 ps, 91,961 placed cells against 91,933, and different GDS,
+netlist and LEF digests. Its stage lines agreed through the clock tree and first differed after
+global route (setup TNS -4,365.4 ps against -4,378.5 ps).
+
+Second build on this machine
+----------------------------
+
+A fresh clone of 63ca328 was built again here with ``make final NUM_CORES=8 ROUTE_CORES=12``
+into an empty build folder, and each stage's output was compared with the closure run's build
+(834c8a3, whose stage inputs have the same content stamps). Digests are SHA-256 prefixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - output
+     - closure run
+     - second build
+     - result
+   * - ``1_synth.v``
+     - b2fd801d72e1
+     - b2fd801d72e1
+     - equal
+   * - ``2_1_floorplan.odb``, ``2_2_scan.odb``, ``2_3_slice.odb``
+     - e96f1e93f404, 032752180cff, 3eee30708651
+     - the same
+     - equal
+   * - ``3_gpl.odb``
+     - bf53eeb3e224
+     - bf53eeb3e224
+     - equal, and equal to CI's at 4 threads
+   * - ``3_place.odb``, ``3_1_scan_stitch.odb``, ``scan_chains.tsv``, ``slots.tsv``
+     - b0acff164a93, 467d45c0dcfd, f8d26fd3d588, 004eb9b19c71
+     - the same
+     - equal
+   * - ``4_1_cts.odb``, ``4_cts.odb``
+     - 59a480abc939, cfe6e703cfa0
+     - the same
+     - equal
+   * - ``5_1_grt.odb``
+     - 6fa07775eaa6
+     - 7c0645b15e7a
+     - 44 bytes shorter from offset 47,860,896 on
+   * - ``route.guide``, ``5_1_grt_slow.spef``
+     - e1f2a398d257, 351c58091e31
+     - the same
+     - equal
+   * - ``5_2_route.odb`` and later
+     - 
+     - 
+     - not built: the detailed route was killed
+
+The global route database differs in bytes but not in any content that the later stages read.
+Written out again, both give the same DEF, the same preferred access point of every pin
+(314,975), the same 1,100,689 route guides and congestion markers, and the stage logs agree line
+for line but for run times. Run three times from the closure run's ``4_cts.odb`` at 4 threads,
+the stage's global route gave one database digest (3f0990bfdf0c) and the same first line::
+
+    Route: after global route setup WNS -41.7 ps TNS -4378.5 ps, hold WNS 7.0 ps TNS 0.0 ps
+
+The second build's detailed route was killed by the kernel's out-of-memory killer after
+50 minutes, at 33.9 GB, when an ECO route ran beside it. The build was not restarted, so
+detailed route, the timing ECO and the final stage were not compared.
+
+A host's floating point
+-----------------------
+
+glibc chooses its ``exp``, ``log``, ``pow`` and ``sin`` code by the processor's features, so the
+same binary can give different low bits on a host without FMA or AVX2. A short C program that
+hashes 20 million results of these functions gave 4f6ff225553520aa on this machine and
+ce28026c6e2677d3 with ``GLIBC_TUNABLES=glibc.cpu.hwcaps=-FMA,-AVX2``. With the same setting,
+the global placement of the closure run's ``2_3_slice.odb`` gave ``3_gpl.odb`` bf53eeb3e224
+again, and the global route part of the stage gave 3f0990bfdf0c again. Neither stage depends on
+that choice, so it does not explain the earlier rebuild's difference. Its cause was not found,
+since its machine, tools and build folder could not be examined here.
+
+What a rebuild gives
+--------------------
+
+On this machine, at ``NUM_CORES=8``, a rebuild gives exactly the same synthesized netlist and
+the same databases through clock tree repair, and a global route that differs from the closure
+run's only in 44 bytes that no later stage reads. The detailed route and later stages were not
+repeated. The earlier rebuild met every target but gave its own layout, so
+the figures of a rebuild elsewhere hold only within the sign-off limits, and release 1.1 starts
+from the closure run's database, copied into its build folder, rather than from a rebuild.

@@ -3,53 +3,97 @@
 LESCAR-CIE, the cluster intensity extractor with neighbour deconvolution, is one flat ASAP7 block
 of a sequencer's image-analysis ASIC, closed at 960 ps.
 
+## Release 1.1
+
+Release 1.1 makes the error counters PROTOCOL_ERRORS and RECORD_ERRORS saturate at 0xFFFF_FFFF
+instead of wrapping. Everything else is release 1.0's. It is a functional ECO on release 1.0's
+final database: the 64 counter flops' new fan-in cones (282 cells) replace the old ones (220
+gates), the new cells are placed with every other cell locked, and only the 415 changed nets are
+routed, in about 17 minutes at under 7 GB, with every other net keeping its wires
+([release 1.1](runs/release_1_1.rst), [release notes](doc/release_notes.rst)).
+
+Release 1.1 is **not signed off**. `make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_FLAGS=--record`
+at commit **2562171**, in a fresh clone over a copy of the closure run's database, gave
+`SIGNOFF PASS extractor: 27 passed` for release 1.0 again, with its recorded figures unchanged,
+and `SIGNOFF FAIL extractor_eco (not signed off): 26 passed; failed: routing, drc` for release
+1.1. Every other check of release 1.1 passed, frozen and the ECO's own goals among them (282
+cells added, 220 removed, 0 moved, 635 nets rerouted), with release 1.0's worst setup and hold.
+The failures are 13 corner spacing violations (6 DRC markers of the same rule) between wires
+that the ECO route drew and held wires, which its router does not check. They stand in
+`signoff/pending`. The own checks passed on both databases (the ECO's at 0f5a543, after a fix
+of the area check's netlist), and so did the counter test on the ECO's netlist. `signoff run
+--release` was not run on release 1.1.
+
+Release 1.0's RTL and scripts are unchanged, and the ECO's RTL, testbench and model changes are
+the patches in `eco/`. The ECO has its own sign-off configuration, `signoff/extractor_eco.toml`,
+with the same locked limits, a frozen table (ports, pins, pin order, outline, placement, clock
+tree) against release 1.0's final database, and the derived cost as its goals.
+
 ## Release 1.0
 
 Release 1.0 is **signed off** at commit **b6c91bc**. Its layout and views are the build of the
 closure run: `make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_FLAGS=--record` of commit 834c8a3
 (RTL of a23324b) in a fresh clone with an empty build folder, which rebuilt every stage from
-synthesis to the routed GDS ([closure run](runs/closure_run.rst)). The later commits change no
-stage's output: the GDS stream got a content stamp, and the GDS streamed again equals the old
-one but for its write dates. On that build, at b6c91bc, the release sign-off
+synthesis to the routed GDS ([closure run](runs/closure_run.rst)). On that build, at b6c91bc,
+`signoff run signoff/extractor.toml --release` (signoff 1.6d, both modes at SS, TT and FF) ended
+in `SIGNOFF PASS extractor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`
+with nothing pending ([release 1.0](runs/release_1_0.rst)). A copy of the same build passed
+again in the make signoff of 2562171, with the same figures. Releases are named here by commit.
 
-    signoff run signoff/extractor.toml --release
+Not applicable, as signoff gives it: the ASAP7 kit has no antenna rules, no rebuilt view or
+hardened block is listed, and no fault is listed. Release 1.0 has nothing frozen. The kit has no
+LVS deck, so signoff's LVS traces the GDS's metal to the cells' pins and extracts no devices, and
+the SRAM power and timing views are typical only, so power, IR drop and the paths through the
+macros are estimates.
 
-(signoff 1.6d, both modes at SS, TT and FF) ended in
-`SIGNOFF PASS extractor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`,
-in 2,502 s, with nothing pending, as it had at 17bc678 ([release 1.0](runs/release_1_0.rst)).
-Its figures equal the closure run's. The tag `release-1.0` marks the commit that records it,
-which changes only documents after b6c91bc. Later commits add a bad-input test of the port
-margin report and mend documents. The own checks and `make check-views` passed on the
-same build, and the record lists each hand-off view with its size and check. The changes since RTL
-freeze are in the [release notes](doc/release_notes.rst).
+## Repeatable builds
 
-Not applicable, as signoff gives it: nothing is frozen, the ASAP7 kit has no antenna rules, no
-rebuilt view or hardened block is listed, and no fault is listed. The kit has no LVS deck either,
-so signoff's LVS traces the GDS's metal to the cells' pins and extracts no devices, and the SRAM
-power and timing views are typical only, so power, IR drop and the paths through the macros are
-estimates.
+On this machine a rebuild of 63ca328 into an empty folder gave the closure run's synthesized
+netlist and databases byte for byte through clock tree repair, and a global route equal in
+every output that later stages read (DEF, access points, route guides, parasitics) though its
+database differs in 44 bytes. Its detailed route was killed by the out-of-memory killer when an
+ECO route ran beside it, so the later stages were not compared. An earlier clean rebuild of
+63ca328, whose build folder is not on this machine, met every target but gave its own layout
+from global route on (setup at SS +7.0 ps, hold at FF +8.2 ps), and its cause was not found.
+Masking the processor features by which glibc picks its math code changed neither global
+placement nor global route ([repeatable builds](runs/repeatable_builds.rst)). So synthesis
+through the clock tree repeats exactly, and the routed figures of a rebuild hold only within the
+sign-off limits. Release 1.1 therefore starts from the closure run's database, copied into its
+build folder, and not from a rebuild.
 
-Open items, none of which signoff judges:
+## Open items
 
+None of these is judged by signoff.
+
+- Release 1.1's `make signoff` ran over a copy of the closure run's database, not from an
+  empty build folder, and no second full build was finished (see above).
 - CI took 1,381 s, measured under load (`.ci/run` of 411cf36 in a fresh clone with an empty
-  HOME, load average 7 to 19), against the 20-minute aim. It took 1,452 s at ef40ab8 on an
-  idle machine. Global placement took 839 s of it. Its two timing-driven iterations and its
-  grid check take about 760 s of the stage, belong to the frozen flow, and gained little from
-  8 threads in place of 4 ([CI time](runs/ci_time.rst)).
-- The ECO stage's detailed route reworks the whole layout, about 30 minutes and 38 GB (2,961 s
-  for the whole stage in the closure run), although only the repaired nets' wires are removed.
-  The installed router routes every net that has a guide, and narrowing the guides left
-  violations or saved nothing ([record](runs/eco_incremental.rst)). Holding every other net as
-  special wiring routed 205 nets of release 1.0's layout alone in 441 s at 3.8 GB, with 0
-  violations and every held net unchanged (`flow/eco_route.tcl`,
-  [record](runs/eco_special_nets.rst)), but the ECO stage does not call it yet.
+  HOME, load average 7 to 19), against the 20-minute aim, and 1,452 s at ef40ab8 on an idle
+  machine. Global placement took 839 s of it. Its two timing-driven iterations and its grid
+  check belong to the frozen flow and gained little from 8 threads
+  ([CI time](runs/ci_time.rst)). CI now also runs release 1.1's function checks, beside the
+  flow.
+- The ECO's route reads a DEF in which every other net is special wiring. Its global router
+  sees none of that wiring, so it put the routed nets on M2 to M4, and held clock nets lose
+  their spacing rule in that session. Signoff's DRC of the GDS judges the result, and no
+  whole-layout check of the router's own was possible (`detailed_route -droute_end_iter 0`
+  needs a guide for every net) ([ECO special nets](runs/eco_special_nets.rst)).
+- The ECO route needed a second pass, because a held clock net's M2 wire shorted a new cell's
+  output and had to be routed again. Which held nets a route must move is found by the first
+  pass, not before it.
+- The frozen check's exceptions name the 220 removed gates one by one, as synthesized for
+  release 1.0. The ECO stage stops if it removes any other set.
+- Sign-off's mutants on the patched RTL (30 of 30, 20 of 20) drew none in the new counter logic,
+  and its bench cannot reach a saturated counter. The saturation is checked by the own counter
+  test only. Coverage was not run on the patched RTL.
+- Release 1.0's timing ECO stage still reworks the whole layout in its detailed route (2,961 s
+  and 37.7 GB in the closure run). It was left as released.
 - The placement, clock-tree and global-route stages still read their constraints before any
-  parasitics, so their port budgets count from a register picked without wires. The ECO stage,
-  which repairs last, and the finish stage read the routed parasitics first.
+  parasitics, so their port budgets count from a register picked without wires.
 - The core_clk trunk runs north on M7 and east on M6, as the resistance-aware layer assignment
   put it. The trunk check measures this, but no route guide forces it.
-- The testbench's schedule check counts each macro's accesses by row and word, not by step, so a
-  read moved within its row would pass it ([record](runs/schedule_check.rst)).
+- The testbench's schedule check counts each macro's accesses by row and word, not by step
+  ([record](runs/schedule_check.rst)).
 
 ## The block
 
@@ -79,25 +123,28 @@ change needs a reason from a report, a review finding or a failing test.
 
 ## Targets and measured results
 
-Every figure below comes from the [release 1.0](runs/release_1_0.rst) runs on the closure run's
-build: the release sign-off of b6c91bc, and `make checks` of 433df7b on the same build. Each
-equals the closure run's. The tap count was read in the third pass and is set by the floorplan.
+Release 1.0's figures come from its [release runs](runs/release_1_0.rst) on the closure run's
+build and were given again by the make signoff of 2562171. Release 1.1's come from that make
+signoff and from `make eco-checks` of 0f5a543 ([release 1.1](runs/release_1_1.rst)). The tap
+count was read in the third pass and is set by the floorplan.
 
-| target (specification) | measured | run |
-|---|---|---|
-| four pixels accepted every cycle, no input stall | 4.0 pixels a cycle, 0 stall cycles over three back-to-back frames | release sign-off (goals) |
-| core_clk 960 ps, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | +7.4 ps (u_pass2.well[0] to u_pass2.stream[352]), extracted | release sign-off; `make port-margins` gives the same from the views |
-| fabric_clk 2.5 ns asynchronous, scan shift 100 MHz | met in both modes at SS, TT and FF, every one of the 8,275 registers clocked in the shift mode | release sign-off, `make checks` |
-| hold at FF, 8 ps uncertainty | +6.0 ps (u_pass1.pair_sum[55] to u_pass1.stream[617]), both modes | release sign-off |
-| insertion delay ≤ 350 ps, skew ≤ 80 ps | 321.8 ps and 43.2 ps at SS, 229.3 ps and 36.7 ps at FF, over 8,197 clock pins in both modes | `make checks` (the own clock check) |
-| 2:1 outline at 53% starting utilization | core 307.152 × 153.360 µm (2.003), die 311.472 × 157.680 µm (49,112.9 µm², the limits' goal), 52.99% | release sign-off (goals), `make checks` |
-| SLVT ≤ 25% of cells | 9.54% of 91,933 placed cells | `make checks` (the own area check) |
-| signals through M7, M8 and M9 for power | signals M2 to M7, none above; grid on M1, M2, M5 to M9 | release sign-off |
-| sliced registers ≤ 2 µm from their slots | 1,536 registers, 0.000 µm after routing | `make checks` (the own slot check) |
-| static IR drop ≤ 3% | VDD 1.16%, VSS 1.50% (estimate: typical-only SRAM models) | release sign-off |
-| cells (planned 71,116 + 1,259 a phase synthesized, ceiling 100,000) | 82,447 synthesized at PHASES = 9, 91,933 placed with the clock tree and repair, and 5,192 tap cells besides | [planned size](runs/planned_size.rst), release sign-off; taps from the third pass |
-| coverage ≥ 90% of lines and branches | 99.66% and 99.54% | release sign-off |
-| mutants ≥ 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | release sign-off, [schedule check](runs/schedule_check.rst) |
+| target (specification) | release 1.0 | release 1.1 | run |
+|---|---|---|---|
+| four pixels accepted every cycle, no input stall | 4.0 pixels a cycle, 0 stall cycles over three back-to-back frames | the same | sign-off (goals) |
+| core_clk 960 ps, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | +7.4 ps (u_pass2.well[0] to u_pass2.stream[352]), extracted | +7.4 ps, the same path | sign-off |
+| fabric_clk 2.5 ns asynchronous, scan shift 100 MHz | met in both modes at SS, TT and FF, all 8,275 registers clocked in the shift mode | the same | sign-off, own clock check |
+| hold at FF, 8 ps uncertainty | +6.0 ps (u_pass1.pair_sum[55] to u_pass1.stream[617]), both modes | +6.0 ps, the same path | sign-off |
+| insertion delay ≤ 350 ps, skew ≤ 80 ps | 321.8 and 43.2 ps at SS, 229.3 and 36.7 ps at FF, 8,197 clock pins | the same | own clock check |
+| 2:1 outline at 53% starting utilization | core 307.152 × 153.360 µm (2.003), die 311.472 × 157.680 µm (49,112.9 µm²), 52.99% | the same outline, frozen | sign-off (goals, frozen), own area check |
+| SLVT ≤ 25% of cells | 9.54% of 91,933 placed cells | 9.55% of 91,995 | own area check |
+| signals through M7, M8 and M9 for power | signals M2 to M7, none above; grid on M1, M2, M5 to M9 | the same | sign-off |
+| sliced registers ≤ 2 µm from their slots | 1,536 registers, 0.000 µm after routing | the same | own slot check |
+| static IR drop ≤ 3% | VDD 1.16%, VSS 1.50% (estimate: typical-only SRAM models) | 1.50% at worst (estimate) | sign-off |
+| routing and DRC clean | 0 violations, 0 markers | **13 corner spacing violations, 6 markers** (pending) | sign-off |
+| cells (planned 71,116 + 1,259 a phase synthesized, ceiling 100,000) | 82,447 synthesized at PHASES = 9, 91,933 placed, 5,192 taps besides | 282 added, 220 removed, 0 moved | [planned size](runs/planned_size.rst), sign-off |
+| coverage ≥ 90% of lines and branches | 99.66% and 99.54% | 99.32% and 99.09% (patched RTL) | sign-off |
+| mutants ≥ 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 (none in the new logic) | sign-off |
+| error counters saturate | wrap (release 1.0's behaviour) | 63 of 63 checks on the patched RTL and the final netlist | counter saturation test |
 
 ## Building and testing
 
@@ -113,14 +160,17 @@ had its stamp streams the GDS once more.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: model tests, sign-off of the design, testbench, coverage and mutants, the model tests and the same sign-off without coverage on release 1.1's patched copy, the flow through global placement, the floorplan check, `signoff --early` on the globally placed database, and the bad-input tests of the own checks |
+| `make ci` | the test command of CI: model tests, sign-off of the design, testbench, coverage and mutants, the model tests, the same sign-off without coverage and the counter tests on release 1.1's patched copy, the flow through global placement, the floorplan check, `signoff --early` on the globally placed database, and the bad-input tests of the own checks |
 | `make gpl` | synthesis, floorplan, scan-flop swap, slices and global placement, where CI's flow stops |
 | `make place` | the same, then timing repair and legal placement |
-| `make gds` | every stage to the routed, filled GDS, with the ECO on the routed database (`make eco`) |
+| `make gds` | every stage to release 1.0's routed, filled GDS, with its timing ECO on the routed database |
+| `make eco` | release 1.0's layout, then release 1.1's: the patched copy (`make eco-src`), its synthesis (`make eco-synth`), the cone copy (`make eco-cones`), the route of the changed nets (`make eco-route`), their native write, fill and GDS, in build/eco/flow |
+| `make eco-views`, `make eco-checks` | release 1.1's hand-off views in build/eco/views, and the own checks on its database |
+| `make eco-counter-test`, `make eco-counter-test-bad` | the counter saturation test on the patched RTL, and on `NETLIST=` if given; the second must fail on release 1.0 |
 | `make views` | the hand-off views in build/views: GDS, abstract LEF, SS and FF timing models of both modes, netlist, SPEF, both modes' constraints, slice script and slots |
 | `make check-views`, `make port-margins` | the views held to the layout, and the block timed flat from its views with every port bus's margin |
 | `make picture`, `make picture-routed` | the placed and routed pictures in runs/ |
-| `make signoff` | the whole flow, the full `signoff run`, the own checks and their bad-input tests (hours) |
+| `make signoff` | both releases' layouts, the full `signoff run` of each configuration, the own checks of both, their bad-input tests and the counter test on release 1.1's netlist (hours) |
 | `make checks` | the own checks on the final database: clock insertion and skew in both modes, slots, outline and SLVT share, scan shift, four-state reset, the hand-off views and the clock trunk's layers |
 | `make check-tests-final` | the bad-input tests of the clock, views and trunk checks and of the port margin report |
 | `make cases` | regenerates tests/cases from the reference model |
@@ -131,3 +181,5 @@ and the function checks of both releases on the other 7 cores. A stage reruns wh
 of its inputs changes. In the closure run, with `NUM_CORES=8`, `make gds` took 3 hours
 17 minutes, most of it in the two detailed routes, with a peak of 38 GB in the ECO stage, and
 the whole `signoff run` took another 47 minutes at `-j 8` ([record](runs/closure_run.rst)).
+`SIGNOFF_CORES` (default 6) sets the threads of each of the two sign-off runs in `make signoff`.
+Over release 1.0's built database, the make signoff of 2562171 took 3,640 s.
