@@ -5,12 +5,15 @@ Release 1.1 makes PROTOCOL_ERRORS and RECORD_ERRORS saturate. It was built as a 
 on release 1.0's final database by ``make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_CORES=6
 SIGNOFF_FLAGS=--record`` in a fresh clone, with a copy of the closure run's flow folder
 (release 1.0's database) as its build folder, so that no base stage ran again (their content
-stamps were equal). The run began at commit 2f7c70b and was stopped after the ECO route, when the
-route check's database proved unfit for extraction (below). It was started again at 2562171,
-which added the native write stage and changed nothing that the earlier stages read, so the
-cone, route and check stages were not repeated. A start with ``--record --release`` stopped at
-once, since signoff writes the record only in a run of its own. The make at 2562171 took
-3,640 s, and each sign-off run about 3,400 to 3,600 s at ``-j 6`` beside the other.
+stamps were equal). It took three starts. The first, at commit 2f7c70b with
+``SIGNOFF_FLAGS="--record --release"``, was stopped after the ECO route, when the route check's
+database proved unfit for extraction (below). The second, at 2562171, which added the native
+write stage and changed nothing that the earlier stages read, ran that stage and the ECO's
+final stage. Its release 1.0 sign-off run had stopped at once with ``SIGNOFF ERROR: CI and
+releases compare figures with the record; write it in a run of your own``, so the make was
+stopped during the ECO's GDS stream. The third, at 2562171 with
+``SIGNOFF_FLAGS=--record``, streamed the ECO's GDS and ran both sign-off runs and the own
+checks. It took 3,640 s, each sign-off run about 3,400 to 3,600 s at ``-j 6`` beside the other.
 
 Release 1.0's run ended in ``SIGNOFF PASS extractor: 27 passed; not applicable: lock, frozen,
 antenna, rebuilt, levels, faults, record``, and its 18 recorded figures equal release 1.0's
