@@ -216,3 +216,10 @@ because signoff finds no locked files beside a clone in that folder, so the lock
 not compared in this run, as in the earlier CI runs. The testbench of release 1.1 reads ``tests/cases`` of the checkout
 and not of the patched copy, since its plusargs give no ``+cases``, so a patch to the cases
 would not reach it.
+
+Final commit of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``.ci/run`` of ca1c3d9, which adds the counter tests on the patched RTL to CI, passed in a fresh
+clone with an empty HOME in 1,425 s. An ECO route, the finishing stage and a sign-off run of
+the ECO ran beside it, so it was measured under load too, and it is still over the aim.

@@ -380,3 +380,13 @@ Placement figures use ideal clocks. Area is the standard-cell area, macros exclu
      - 
      - 
      - `release 1.1 <release_1_1.rst>`_
+   * - .ci/run in a fresh clone with an empty HOME, under load, with the counter tests
+     - ca1c3d9
+     - global placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `CI time <ci_time.rst>`_

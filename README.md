@@ -67,9 +67,8 @@ None of these is judged by signoff.
 
 - Release 1.1's `make signoff` ran over a copy of the closure run's database, not from an
   empty build folder, and no second full build was finished (see above).
-- CI took 1,381 s, measured under load (`.ci/run` of 411cf36 in a fresh clone with an empty
-  HOME, load average 7 to 19), against the 20-minute aim, and 1,452 s at ef40ab8 on an idle
-  machine. Global placement took 839 s of it. Its two timing-driven iterations and its grid
+- CI took 1,425 s (`.ci/run` of ca1c3d9 in a fresh clone with an empty HOME, under load) and
+  1,381 s at 411cf36, against the 20-minute aim, and 1,452 s at ef40ab8 on an idle machine. Global placement took 839 s of it. Its two timing-driven iterations and its grid
   check belong to the frozen flow and gained little from 8 threads
   ([CI time](runs/ci_time.rst)). CI now also runs release 1.1's function checks, beside the
   flow.
