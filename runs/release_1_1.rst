@@ -197,9 +197,18 @@ What was not run or not met
       Corner Spacing/M3: _004113_ and eco_cone_net_272 at 129.447 14.010 um
 
   The router reported 0 violations, because it sees the held nets as special wiring and does not
-  hold new wires to corner spacing against it. They stand in signoff/pending. A third pass with
-  the 12 held nets of these violations added to the list was started by hand, outside the flow,
-  and is recorded in the runs table if it finished.
+  hold new wires to corner spacing against it. They stand in signoff/pending. A third pass by
+  hand, outside the flow and on a copy of the same database, added the 12 held nets of these
+  violations to the list with their wires removed. The router ended with 0 violations, but
+  ``signoff run signoff/extractor_eco.toml --only routing,drc,frozen,goals`` on its layout still
+  found 12 corner spacing violations between other pairs (1 on M2, 10 on M3, 1 on M4), for
+  example::
+
+      Corner Spacing/M4: eco_cone_net_95 and net21169 at 122.629 6.804 um
+      Corner Spacing/M2: _038678_ and _038713_ at 131.322 15.021 um
+
+  So routing the named nets again only moves the violations to their neighbours. The held wires
+  near the change must reach the router as wiring that it checks corner spacing against.
 - ``signoff run --release`` was not run on the ECO's configuration, since the plain run failed.
 - The whole make signoff ran over a copy of the closure run's database rather than from an
   empty build folder (`Repeatable builds <repeatable_builds.rst>`_).

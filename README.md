@@ -65,13 +65,19 @@ build folder, and not from a rebuild.
 
 None of these is judged by signoff.
 
+- Release 1.1 fails routing and DRC on 13 corner spacing violations between new and held wires
+  (pending). The ECO's router sees held wires as special wiring and does not hold new wires to
+  corner spacing against them. A third pass by hand, outside the flow, routed the 12 held nets
+  of those violations again and left 12 others between new neighbours (1 on M2, 10 on M3, 1 on
+  M4), so adding the named nets does not converge. The held wires near the change must reach the
+  router as regular wiring that it checks against ([release 1.1](runs/release_1_1.rst)).
 - Release 1.1's `make signoff` ran over a copy of the closure run's database, not from an
   empty build folder, and no second full build was finished (see above).
 - CI took 1,425 s (`.ci/run` of ca1c3d9 in a fresh clone with an empty HOME, under load) and
-  1,381 s at 411cf36, against the 20-minute aim, and 1,452 s at ef40ab8 on an idle machine. Global placement took 839 s of it. Its two timing-driven iterations and its grid
-  check belong to the frozen flow and gained little from 8 threads
-  ([CI time](runs/ci_time.rst)). CI now also runs release 1.1's function checks, beside the
-  flow.
+  1,381 s at 411cf36, against the 20-minute aim, and 1,452 s at ef40ab8 on an idle machine.
+  Global placement took 839 s at 411cf36. Its two timing-driven iterations and its grid check
+  belong to the frozen flow and gained little from 8 threads ([CI time](runs/ci_time.rst)). CI
+  now also runs release 1.1's function checks, beside the flow.
 - The ECO's route reads a DEF in which every other net is special wiring. Its global router
   sees none of that wiring, so it put the routed nets on M2 to M4, and held clock nets lose
   their spacing rule in that session. Signoff's DRC of the GDS judges the result, and no
@@ -83,8 +89,9 @@ None of these is judged by signoff.
 - The frozen check's exceptions name the 220 removed gates one by one, as synthesized for
   release 1.0. The ECO stage stops if it removes any other set.
 - Sign-off's mutants on the patched RTL (30 of 30, 20 of 20) drew none in the new counter logic,
-  and its bench cannot reach a saturated counter. The saturation is checked by the own counter
-  test only. Coverage was not run on the patched RTL.
+  and its bench cannot reach a saturated counter, so its coverage of the patched RTL (99.32% of
+  lines, 99.09% of branches) leaves the saturating branch out. The saturation is checked by the
+  own counter test only.
 - Release 1.0's timing ECO stage still reworks the whole layout in its detailed route (2,961 s
   and 37.7 GB in the closure run). It was left as released.
 - The placement, clock-tree and global-route stages still read their constraints before any
