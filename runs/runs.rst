@@ -390,3 +390,14 @@ Placement figures use ideal clocks. Area is the standard-cell area, macros exclu
      - 
      - 
      - `CI time <ci_time.rst>`_
+   * - third ECO route pass by hand, the 12 held nets of the violations routed again, routing
+       and DRC checks only
+     - 354328a
+     - release 1.1 GDS, on a copy of the same database
+     - 
+     - 
+     - 
+     - 0
+     - 12 rule violations
+     - 
+     - `release 1.1 <release_1_1.rst>`_
