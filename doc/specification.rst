@@ -1235,7 +1235,8 @@ was routed, and the ECO's sign-off configuration holds these figures as its own 
        cell, named by the router in a trial route of release 1.0's database
    * - nets rerouted, at most
      - 635
-     - the 414 new and changed nets, the one held net and the 220 removed nets
+     - the 414 new and changed nets, the one held net and the 220 removed nets. From the
+       netlist alone the figure was 634, and it was raised to 635 after the trial route
 
 The new cells take the place of 984 filler cells near the register bridge, which the finishing
 script's filler placement refills. Fillers are not counted as cells by the frozen check.

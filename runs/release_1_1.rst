@@ -54,7 +54,7 @@ reports and the frozen check agree with it:
      - 0
      - 0
    * - nets rerouted
-     - 635
+     - 635 (634 before a trial route named the held clock net)
      - 414 routed, 1 held net added by the second pass, 220 removed
      - 635
 
@@ -101,7 +101,8 @@ Stages
    * - 7_3_native
      - 36 s
      - 1.7 GB
-     - 415 nets written, 93,526 signal nets equal to the checked route
+     - 415 nets written, 93,526 signal nets equal to the checked route. Its comparison was
+       seen to fail once, by hand, on the cone stage's DEF (415 nets differ).
    * - final, GDS
      - 318 s, 25 s
      - 3.2 GB
@@ -184,7 +185,9 @@ Sign-off's figures before and after the ECO, from the two runs of the same make:
      - 0, 0
      - 13, 6
 
-The worst paths are release 1.0's, since the counters had over 100 ps of margin at placement.
+The worst paths are release 1.0's. In a timing session by hand on the placed cones of a trial
+(placement parasitics, not part of the flow), the counters' worst setup was +105.2 ps at SS and
+their worst hold +44.8 ps at FF, so no counter path comes near the block's worst.
 
 What was not run or not met
 ---------------------------

@@ -4,7 +4,8 @@ Repeatable builds
 A release is only as good as the database that its commit rebuilds, and release 1.1's ECO starts
 from release 1.0's final database. An earlier clean rebuild of commit 63ca328, made with
 ``make signoff NUM_CORES=8 ROUTE_CORES=12`` into a build folder that is not on this machine,
-passed sign-off but did not give back the released layout: setup at SS +7.0 ps against +7.4 ps,
+is reported to have passed sign-off but not to have given back the released layout (its build
+folder and logs are not on this machine): setup at SS +7.0 ps against +7.4 ps,
 hold at FF +8.2 ps against +6.0 ps, 91,961 placed cells against 91,933, and different GDS,
 netlist and LEF digests. Its stage lines agreed through the clock tree and first differed after
 global route (setup TNS -4,365.4 ps against -4,378.5 ps).
@@ -60,8 +61,9 @@ into an empty build folder, and each stage's output was compared with the closur
 The global route database differs in bytes but not in any content that the later stages read.
 Written out again, both give the same DEF, the same preferred access point of every pin
 (314,975), the same 1,100,689 route guides and congestion markers, and the stage logs agree line
-for line but for run times. Run three times from the closure run's ``4_cts.odb`` at 4 threads,
-the stage's global route gave one database digest (3f0990bfdf0c) and the same first line::
+for line but for run times. Run three times from the closure run's ``4_cts.odb`` at 4 threads (the third with the glibc
+setting below), the stage's global route gave one database digest (3f0990bfdf0c) and the same
+first line::
 
     Route: after global route setup WNS -41.7 ps TNS -4378.5 ps, hold WNS 7.0 ps TNS 0.0 ps
 

@@ -9,7 +9,8 @@ Release 1.1 makes the error counters PROTOCOL_ERRORS and RECORD_ERRORS saturate 
 instead of wrapping. Everything else is release 1.0's. It is a functional ECO on release 1.0's
 final database: the 64 counter flops' new fan-in cones (282 cells) replace the old ones (220
 gates), the new cells are placed with every other cell locked, and only the 415 changed nets are
-routed, in about 17 minutes at under 7 GB, with every other net keeping its wires
+routed, in 17 minutes at under 7 GB in the make signoff's first start at 2f7c70b, with every
+other net keeping its wires
 ([release 1.1](runs/release_1_1.rst), [release notes](doc/release_notes.rst)).
 
 Release 1.1 is **not signed off**. `make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_FLAGS=--record`
@@ -53,8 +54,9 @@ netlist and databases byte for byte through clock tree repair, and a global rout
 every output that later stages read (DEF, access points, route guides, parasitics) though its
 database differs in 44 bytes. Its detailed route was killed by the out-of-memory killer when an
 ECO route ran beside it, so the later stages were not compared. An earlier clean rebuild of
-63ca328, whose build folder is not on this machine, met every target but gave its own layout
-from global route on (setup at SS +7.0 ps, hold at FF +8.2 ps), and its cause was not found.
+63ca328, whose build folder and logs are not on this machine, is reported to have met every
+target with its own layout from global route on (setup at SS +7.0 ps, hold at FF +8.2 ps). Its
+cause was not found.
 Masking the processor features by which glibc picks its math code changed neither global
 placement nor global route ([repeatable builds](runs/repeatable_builds.rst)). So synthesis
 through the clock tree repeats exactly, and the routed figures of a rebuild hold only within the
