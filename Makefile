@@ -24,7 +24,7 @@ CONSTRAINTS := constraints/func.sdc /opt/signoff/sdc.tcl
 	cases bench early ci ci-steps gpl clean-flow FORCE stitch cts route eco final gds checks check-tests \
 	check-slots check-area check-clock scan-shift scan-shift-test reset-check reset-check-test \
 	model-test function signoff picture picture-routed views port-margins check-views check-tests-final check-trunk eco-src eco-synth \
-	eco-model-test eco-function slots-area-test eco-cones eco-route eco eco-views eco-checks eco-counter-test eco-counter-test-bad
+	eco-model-test eco-function slots-area-test eco-cones eco-route eco-window eco eco-views eco-checks eco-counter-test eco-counter-test-bad
 
 all: place
 
@@ -367,15 +367,18 @@ $(ECO_FLOW)/7_1_cones.odb: $(ECO_FLOW)/7_1_cones.stamp
 eco-cones: $(ECO_FLOW)/7_1_cones.odb
 
 # The changed nets routed alone, every other net held as it is
+# Held nets with wiring within ECO_ROUTE_NEAR (DEF units, 2 um) of the listed nets' cells reach
+# the router as fixed regular wiring, since it checks no corner spacing against special wiring.
+ECO_ROUTE_NEAR ?= 2000
 $(ECO_FLOW)/7_2_route.stamp: $(ECO_FLOW)/7_1_cones.odb FORCE
 	$(call stamp,$@,$(ECO_FLOW)/7_1_cones.def $(ECO_FLOW)/eco_nets.txt flow/eco_route.tcl flow/eco_route_def.py \
-		flow/eco_route_check.tcl $(SETTINGS),openroad -version; echo $(NUM_CORES))
+		flow/eco_route_check.tcl $(SETTINGS),openroad -version; echo $(NUM_CORES) $(ECO_ROUTE_NEAR))
 
 # A violation against a held wire can't be mended by moving the new one alone, so after a short
 # first pass the held nets that the router names in its violations join the list, and the route
 # runs again from the same input with the full iteration count.
 ECO_ROUTE_ENV = env BUILD_DIR=$(ECO_FLOW) ECO_DEF=$(ECO_FLOW)/7_1_cones.def ECO_NETS=$(ECO_FLOW)/route_nets.txt \
-	ECO_OUTPUT=$(ECO_FLOW)/7_2_route.def
+	ECO_OUTPUT=$(ECO_FLOW)/7_2_route.def ECO_ROUTE_NEAR=$(ECO_ROUTE_NEAR)
 
 $(ECO_FLOW)/7_2_route.odb: $(ECO_FLOW)/7_2_route.stamp
 	@$(PYTHON) flow/eco_removed_check.py --config signoff/extractor_eco.toml --removed $(ECO_FLOW)/eco_removed.txt
@@ -410,9 +413,33 @@ $(ECO_FLOW)/7_3_native.odb: $(ECO_FLOW)/7_3_native.stamp
 		$(OPENROAD) flow/eco_route_native.tcl,$(ECO_LOGS))
 	@grep -E "^(ECO route native|Nets): " $(ECO_LOGS)/7_3_native.log
 
+# The router's markers in the change's window, against release 1.0's final layout
+# The window is the listed nets' cells widened by ECO_WINDOW_MARGIN (DEF units, 5 um). The stage
+# stops on any marker that the ECO added, and writes its report only when there is none.
+ECO_WINDOW_MARGIN ?= 5000
+$(ECO_FLOW)/7_4_window.stamp: $(ECO_FLOW)/7_3_native.odb FORCE
+	$(call stamp,$@,$(BUILD)/6_final.odb $< $(ECO_FLOW)/7_1_cones.def $(ECO_FLOW)/route_nets.txt \
+		flow/eco_window_drc.tcl flow/eco_route_def.py $(SETTINGS),openroad -version; echo $(ECO_WINDOW_MARGIN))
+
+$(ECO_FLOW)/7_4_window.rpt: $(ECO_FLOW)/7_4_window.stamp
+	@mkdir -p $(ECO_FLOW)/reports
+	$(PYTHON) flow/eco_route_def.py window --input $(ECO_FLOW)/7_1_cones.def --nets $(ECO_FLOW)/route_nets.txt \
+		--margin $(ECO_WINDOW_MARGIN) > $(ECO_FLOW)/reports/window_box.txt
+	$(call run,7_4_window_before,env BUILD_DIR=$(ECO_FLOW) WINDOW_DB=$(BUILD)/6_final.odb \
+		WINDOW_BOX="$$(cat $(ECO_FLOW)/reports/window_box.txt)" WINDOW_REPORT=$(ECO_FLOW)/reports/window_before.rpt \
+		$(OPENROAD) flow/eco_window_drc.tcl,$(ECO_LOGS))
+	$(call run,7_4_window_after,env BUILD_DIR=$(ECO_FLOW) WINDOW_DB=$(ECO_FLOW)/7_3_native.odb \
+		WINDOW_BOX="$$(cat $(ECO_FLOW)/reports/window_box.txt)" WINDOW_REPORT=$(ECO_FLOW)/reports/window_after.rpt \
+		$(OPENROAD) flow/eco_window_drc.tcl,$(ECO_LOGS))
+	$(PYTHON) flow/eco_route_def.py markers --before $(ECO_FLOW)/reports/window_before.rpt \
+		--after $(ECO_FLOW)/reports/window_after.rpt > $@.new || { cat $@.new; exit 1; }
+	@cat $@.new; mv $@.new $@
+
+eco-window: $(ECO_FLOW)/7_4_window.rpt
+
 # Fill and final views of the ECO's layout, with the base flow's own finishing script
 # finish.tcl reads 5_3_eco.odb from its build folder, so the routed ECO takes that name there.
-$(ECO_FLOW)/6_final.stamp: $(ECO_FLOW)/7_3_native.odb FORCE
+$(ECO_FLOW)/6_final.stamp: $(ECO_FLOW)/7_3_native.odb $(ECO_FLOW)/7_4_window.rpt FORCE
 	$(call stamp,$@,$< flow/finish.tcl $(SETTINGS) $(CONSTRAINTS),openroad -version)
 
 $(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/6_final.stamp

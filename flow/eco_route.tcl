@@ -17,9 +17,15 @@ if {[info exists ::env(PYTHON_EXE)]} { set python $::env(PYTHON_EXE) }
 # The router then sees those wires only as fixed shapes and routes the listed nets alone. The
 # scratch session reads DEF, because reading the routed database in such a session has been
 # seen to crash.
+# Nets with wiring within ECO_ROUTE_NEAR (DEF units) of the listed nets' cells stay regular
+# wiring, fixed: the router does not check corner spacing against special wiring.
 puts "ECO route: holding every net not listed in $net_list"
+set near {}
+if {[info exists ::env(ECO_ROUTE_NEAR)] && $::env(ECO_ROUTE_NEAR) ne ""} {
+  set near [list --near $::env(ECO_ROUTE_NEAR)]
+}
 puts [exec $python flow/eco_route_def.py hold --input $input_def --nets $net_list \
-  --lef $technology_lef --output $work_dir/held.def]
+  --lef $technology_lef --output $work_dir/held.def {*}$near]
 
 # Read the held design
 read_lef $technology_lef

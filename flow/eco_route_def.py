@@ -21,7 +21,7 @@ def read_sections(path):
     index = 0
     while index < len(lines):
         words = lines[index].split()
-        if words and words[0] in ("VIAS", "SPECIALNETS", "NETS", "NONDEFAULTRULES") and len(words) >= 2:
+        if words and words[0] in ("VIAS", "COMPONENTS", "SPECIALNETS", "NETS", "NONDEFAULTRULES") and len(words) >= 2:
             name = words[0]
             end = index + 1
             while not lines[end].startswith("END " + name):
@@ -256,6 +256,37 @@ def def_name(name):
     return re.sub(r"([\[\]])", r"\\\1", name)
 
 
+# Find the box around the placed cells on the listed nets, widened by a margin
+def listed_box(lines, sections, entries, routed, margin):
+    places = {}
+    for name, entry in split_entries(lines, *sections["COMPONENTS"]):
+        match = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", " ".join(line.strip() for line in entry))
+        if match:
+            places[name] = (int(match.group(1)), int(match.group(2)))
+    points = []
+    for name, entry in entries:
+        if name not in routed:
+            continue
+        text = " ".join(line.strip() for line in entry)
+        start = text.find(" + ")
+        for instance, _ in re.findall(r"\( (\S+) (\S+) \)", text if start < 0 else text[:start]):
+            if instance != "PIN" and instance in places:
+                points.append(places[instance])
+    if not points:
+        sys.exit("eco_route_def: no placed cell on the listed nets")
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    return (min(xs) - margin, min(ys) - margin, max(xs) + margin, max(ys) + margin)
+
+
+def touches(shape, box):
+    if shape[0] == "via":
+        x, y = shape[3]
+        return box[0] <= x <= box[2] and box[1] <= y <= box[3]
+    xl, yl, xh, yh = shape[2]
+    return xl <= box[2] and xh >= box[0] and yl <= box[3] and yh >= box[1]
+
+
 def hold(arguments):
     lines, sections = read_sections(arguments.input)
     widths, via_layers = read_technology(arguments.lef)
@@ -269,10 +300,14 @@ def hold(arguments):
     net_start, net_end = sections["NETS"]
     entries = split_entries(lines, net_start, net_end)
 
+    box = None
+    if arguments.near is not None:
+        box = listed_box(lines, sections, entries, routed, arguments.near)
     kept = []
     moved = []
     stripped = 0
     shape_count = 0
+    near = 0
     found = set()
     for name, entry in entries:
         if name in special_names:
@@ -313,8 +348,15 @@ def hold(arguments):
                 continue
             cleaned.append(token)
         statements = []
+        shapes = [] if start is None else net_shapes(tokens[start:], widths, rule_widths, via_layers)
+        if box is not None and any(touches(shape, box) for shape in shapes):
+            # Keep a neighbour of the change as regular wiring, which the router checks every
+            # spacing rule against, fixed so that it is not ripped up
+            kept.append([line.replace("+ ROUTED ", "+ FIXED ") for line in entry])
+            near += 1
+            continue
         if start is not None:
-            for shape in net_shapes(tokens[start:], widths, rule_widths, via_layers):
+            for shape in shapes:
                 statement = special_statement(shape)
                 if statement is None:
                     sys.exit(f"eco_route_def: shape {shape} of {name} has odd sides and no special path form")
@@ -341,6 +383,9 @@ def hold(arguments):
         for entry in kept:
             stream.writelines(entry)
         stream.writelines(lines[net_end:])
+    if box is not None:
+        log(f"{near} nets near the change held as fixed regular wiring, inside "
+            f"({box[0]} {box[1]}) ({box[2]} {box[3]})")
     log(f"{len(moved)} nets held as special wiring ({shape_count} shapes), "
         f"{len(found - special_names)} nets left to route ({stripped} with their old wiring removed), "
         f"written to {arguments.output}")
@@ -453,6 +498,46 @@ def widen(arguments):
     log(f"{len(added)} held nets in the router's violations join the {len(names)} listed nets")
 
 
+# Print the window of the change: the listed nets' cells, widened by a margin
+def window(arguments):
+    lines, sections = read_sections(arguments.input)
+    routed = set(def_name(name) for name in read_net_list(arguments.nets))
+    entries = split_entries(lines, *sections["NETS"])
+    print(" ".join(str(value) for value in listed_box(lines, sections, entries, routed, arguments.margin)))
+
+
+# Read a router marker report into (type, layer, box, sources) keys
+def read_markers(path):
+    markers = []
+    with open(path) as stream:
+        lines = [line.strip() for line in stream if line.strip()]
+    index = 0
+    while index < len(lines):
+        kind = re.fullmatch(r"violation type: (.+)", lines[index])
+        if not kind or index + 2 >= len(lines):
+            sys.exit(f"eco_route_def: unparsed marker line in {path}: {lines[index][:80]}")
+        sources = re.fullmatch(r"srcs:(.*)", lines[index + 1])
+        box = re.fullmatch(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", lines[index + 2])
+        if not sources or not box:
+            sys.exit(f"eco_route_def: unparsed marker in {path} at: {lines[index][:80]}")
+        markers.append((kind.group(1), box.group(5), box.groups()[:4], tuple(sorted(sources.group(1).split()))))
+        index += 3
+    return markers
+
+
+# Stop on any marker of the ECO's window that release 1.0's layout does not have there
+def markers(arguments):
+    before = read_markers(arguments.before)
+    after = read_markers(arguments.after)
+    known = set(before)
+    added = [marker for marker in after if marker not in known]
+    log(f"{len(before)} markers in the window before the change, {len(after)} after, {len(added)} added")
+    for kind, layer, box, sources in added[:30]:
+        log(f"added marker: {kind} on {layer} at ({box[0]}, {box[1]}) - ({box[2]}, {box[3]}): {' '.join(sources)}")
+    if added:
+        sys.exit(1)
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -461,6 +546,7 @@ def main():
     command.add_argument("--nets", required=True)
     command.add_argument("--lef", nargs="+", required=True)
     command.add_argument("--output", required=True)
+    command.add_argument("--near", type=int)
     command = commands.add_parser("splice")
     command.add_argument("--input", required=True)
     command.add_argument("--routed", required=True)
@@ -475,8 +561,16 @@ def main():
     command.add_argument("--nets", required=True)
     command.add_argument("--report", required=True)
     command.add_argument("--output", required=True)
+    command = commands.add_parser("window")
+    command.add_argument("--input", required=True)
+    command.add_argument("--nets", required=True)
+    command.add_argument("--margin", type=int, required=True)
+    command = commands.add_parser("markers")
+    command.add_argument("--before", required=True)
+    command.add_argument("--after", required=True)
     arguments = parser.parse_args()
-    {"hold": hold, "splice": splice, "compare": compare, "widen": widen}[arguments.command](arguments)
+    {"hold": hold, "splice": splice, "compare": compare, "widen": widen, "window": window,
+     "markers": markers}[arguments.command](arguments)
 
 
 if __name__ == "__main__":
