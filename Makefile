@@ -432,7 +432,7 @@ $(ECO_FLOW)/7_4_window.rpt: $(ECO_FLOW)/7_4_window.stamp
 		WINDOW_BOX="$$(cat $(ECO_FLOW)/reports/window_box.txt)" WINDOW_REPORT=$(ECO_FLOW)/reports/window_after.rpt \
 		$(OPENROAD) flow/eco_window_drc.tcl,$(ECO_LOGS))
 	$(PYTHON) flow/eco_route_def.py markers --before $(ECO_FLOW)/reports/window_before.rpt \
-		--after $(ECO_FLOW)/reports/window_after.rpt > $@.new || { cat $@.new; exit 1; }
+		--after $(ECO_FLOW)/reports/window_after.rpt --nets $(ECO_FLOW)/route_nets.txt > $@.new || { cat $@.new; exit 1; }
 	@cat $@.new; mv $@.new $@
 
 eco-window: $(ECO_FLOW)/7_4_window.rpt

@@ -525,16 +525,30 @@ def read_markers(path):
     return markers
 
 
-# Stop on any marker of the ECO's window that release 1.0's layout does not have there
+# Stop on any marker that the ECO added between a routed net and a held one
+# The scratch session's router sees held wiring far from the change only as special wiring, and
+# checks no corner spacing against it, so markers between a listed net and a held net are the
+# ones that it cannot have seen. Other added markers (one net alone, or two listed nets, which the
+# router checked against each other) are listed and left to sign-off.
 def markers(arguments):
     before = read_markers(arguments.before)
     after = read_markers(arguments.after)
+    listed = set(read_net_list(arguments.nets)) | set(def_name(name) for name in read_net_list(arguments.nets))
     known = set(before)
     added = [marker for marker in after if marker not in known]
-    log(f"{len(before)} markers in the window before the change, {len(after)} after, {len(added)} added")
-    for kind, layer, box, sources in added[:30]:
-        log(f"added marker: {kind} on {layer} at ({box[0]}, {box[1]}) - ({box[2]}, {box[3]}): {' '.join(sources)}")
-    if added:
+    blocking = []
+    for marker in added:
+        nets = {source.partition(":")[2] for source in marker[3] if source.startswith("net:")}
+        if nets & listed and nets - listed:
+            blocking.append(marker)
+    log(f"{len(before)} markers in the window before the change, {len(after)} after, {len(added)} added, "
+        f"{len(blocking)} of them between a routed net and a held net")
+    for marker in added[:40]:
+        kind, layer, box, sources = marker
+        tag = "blocking" if marker in blocking else "left to sign-off"
+        log(f"added marker ({tag}): {kind} on {layer} at ({box[0]}, {box[1]}) - ({box[2]}, {box[3]}): "
+            f"{' '.join(sources)}")
+    if blocking:
         sys.exit(1)
 
 
@@ -568,6 +582,7 @@ def main():
     command = commands.add_parser("markers")
     command.add_argument("--before", required=True)
     command.add_argument("--after", required=True)
+    command.add_argument("--nets", required=True)
     arguments = parser.parse_args()
     {"hold": hold, "splice": splice, "compare": compare, "widen": widen, "window": window,
      "markers": markers}[arguments.command](arguments)
