@@ -83,12 +83,62 @@ again, and the global route part of the stage gave 3f0990bfdf0c again. Neither s
 that choice, so it does not explain the earlier rebuild's difference. Its cause was not found,
 since its machine, tools and build folder could not be examined here.
 
+Third build, of d7d67d3
+-----------------------
+
+A fresh clone of d7d67d3, whose base stages have the same content stamps as the closure run's,
+was started with ``make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_CORES=6
+SIGNOFF_FLAGS=--record`` into an empty build folder on 2026-12-26. It was stopped during global
+route, to free memory for release 1.1's ECO run on the closure database, so its later stages
+were not built. Its outputs against the closure run's build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - output
+     - closure run
+     - third build
+     - result
+   * - ``1_synth.v`` to ``4_1_cts.odb``, ``scan_chains.tsv``, ``slots.tsv``
+     - as in the table above
+     - the same
+     - equal
+   * - ``4_cts.odb``
+     - cfe6e703cfa0
+     - c79dbec6aa11
+     - one instance differs
+
+Dumped instance by instance (name, master, orientation, location, status) and net by net (the
+pins of each net) by a short OpenROAD script outside the repository, the two clock tree
+databases differ in one line::
+
+    closure run:  u_pass1.stream\[367\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L MY 193752 39960 PLACED
+    third build:  u_pass1.stream\[367\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L R0 193752 39960 PLACED
+
+The stage logs agree line for line but for run times and the two lines of the mirroring step
+that ends the stage (``optimize_mirroring`` after ``detailed_placement`` in
+``flow/cts_repair.tcl``)::
+
+    closure run:  [INFO DPL-0020] Mirrored 37187 instances   HPWL after 520333.8 u
+    third build:  [INFO DPL-0020] Mirrored 37186 instances   HPWL after 520333.5 u
+
+So the first output that differs between two builds of the same stage inputs at the same thread
+count is the clock tree repair stage's, and the step that differs is the mirroring of one flop.
+The variation was not reproduced by hand, with probe scripts outside the repository: ``optimize_mirroring`` run again on each of the two
+databases, twice each in fresh sessions, gave the same result every time for the same input
+(9,137 and 9,136 instances mirrored, the flop ending R0 in both), and three runs on a copy of
+the closure database with every second instance flipped gave one result (44,807 mirrored, equal
+orientations). Its cause was not found, and no base script was changed for it.
+
 What a rebuild gives
 --------------------
 
 On this machine, at ``NUM_CORES=8``, a rebuild gives exactly the same synthesized netlist and
-the same databases through clock tree repair, and a global route that differs from the closure
-run's only in 44 bytes that no later stage reads. The detailed route and later stages were not
+the same databases through the clock tree stage. The clock tree repair stage gave the closure
+run's database in the second build and one flop's orientation apart in the third, and the
+second build's global route differed from the closure run's only in 44 bytes that no later
+stage reads. The detailed route and later stages were not
 repeated. The earlier rebuild met every target but gave its own layout, so
 the figures of a rebuild elsewhere hold only within the sign-off limits, and release 1.1 starts
 from the closure run's database, copied into its build folder, rather than from a rebuild.
