@@ -1180,13 +1180,20 @@ ECO stages then work on release 1.0's ``6_final.odb``.
        loads with every other cell locked and removes the wires of every net whose pins changed
    * - 7_2_route
      - ``flow/eco_route.tcl``, ``flow/eco_route_def.py``, ``flow/eco_route_check.tcl``
-     - routes the changed nets alone, with every other net held as special wiring, and checks
-       the spliced layout. A held net that the router names in a violation after the first,
-       short pass joins the list without its old wires, and the route runs once more.
+     - routes the changed nets alone, with every other net held: as fixed regular wiring within
+       2 um of the changed nets' cells, since the router checks no corner spacing against special
+       wiring, and as special wiring beyond. It checks the spliced layout. A held net that the
+       router names in a violation after the first, short pass joins the list without its old
+       wires, and the route runs once more.
    * - 7_3_native
      - ``flow/eco_route_native.tcl``, ``flow/def_nets_equal.py``
      - writes the routed nets' wires into the placed database, so that every held net keeps
        release 1.0's own wires, and checks that it gives the checked route's DEF exactly
+   * - 7_4_window
+     - ``flow/eco_window_drc.tcl``, ``flow/eco_route_def.py``
+     - runs the router's rule check on release 1.0's final database and on the ECO's, over the
+       changed nets' cells widened by 5 um, and stops on any marker that the ECO added between a
+       routed net and a held one
    * - final, GDS
      - ``flow/finish.tcl``, ``flow/gds.tcl``
      - fill, final database, netlist, parasitics and GDS, as in the base flow

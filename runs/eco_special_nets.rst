@@ -168,6 +168,57 @@ from 1.3 to 3.1 um, with the new cells.
 The compare was also seen to fail: one held wire moved by 1 nm gave ``1 differ`` and exit 1, and
 the patched DEF compared with itself gave ``205 of 205 listed nets without wiring`` and exit 1.
 
+Corner spacing against special wiring, and the nets near the change
+--------------------------------------------------------------------
+
+Release 1.1's first sign-off run found 13 corner spacing violations, each between a wire that
+this route drew and a held wire, though the router had reported none
+(`Release 1.1 <release_1_1.rst>`_). The router's own rule check (``drt::check_drc``), run by
+hand over the box from (110, 0) to (145, 25) um, found no marker at all in that route's scratch
+DEF, where the held nets are special wiring, while on the ECO's final database, where they are
+regular wiring, it found 55 markers against 46 in release 1.0's final database, and the 13 that
+it added are exactly the 13 that sign-off named. The router checks no corner spacing against
+special wiring.
+
+Since then ``hold`` takes ``--near D`` (``ECO_ROUTE_NEAR``, 2,000 DEF units, 2 um, in the ECO
+flow): every held net with a wire or via inside the box of the listed nets' cells widened by D
+stays in NETS with its wiring marked FIXED, and only the nets beyond go to SPECIALNETS. The router
+keeps FIXED regular wiring as it is and checks every rule against it. Those nets also keep their
+nondefault rules. On release 1.1's cone database and the 415 nets of its second pass, a route
+by hand at 8 threads gave::
+
+    eco_route_def: 5136 nets near the change held as fixed regular wiring, inside (111184 2590) (141590 53300)
+    eco_route_def: 87975 nets held as special wiring (1804582 shapes), 415 nets left to route (1 with their old wiring removed), ...
+    [INFO DRT-0199]   Number of violations = 234.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.
+    ECO route: 0 violations after detailed routing
+
+It took 1,764 s at a peak of 17.8 GB: pin access 7 min 1 s, and the first two iterations
+9 min 49 s and 9 min 36 s among the fixed neighbours, against 83 s for a whole route without
+them.
+The 5,136 fixed nets came out of the router's DEF as they went in (compared by a short script
+outside the repository), and the route check and the native write passed as in the flow.
+
+The new stage ``7_4_window`` (``flow/eco_window_drc.tcl`` and ``eco_route_def.py window`` and
+``markers``) runs the same rule check on release 1.0's final database and on the ECO's native
+one, over the listed nets' cells widened by 5 um, and stops on any marker that the ECO added
+between a routed net and a held net, the class that the scratch router cannot see. Other added
+markers are listed and left to sign-off: markers of one net alone and markers between two
+routed nets, which the router checked against each other. The check gives markers in release
+1.0's window too (115 there, of five kinds: 82 end-of-line keep-out, 17 metal spacing, 9 end-of-line
+spacing, 5 corner spacing, 2 minimum width), which sign-off passes, so its count alone
+is no verdict. On the route above it gave::
+
+    eco_route_def: 115 markers in the window before the change, 119 after, 8 added, 0 of them between a routed net and a held net
+
+and on the first sign-off run's layout ``13 added, 13 of them between a routed net and a held
+net`` with exit 1, which is the stage's failing case. ``signoff run signoff/extractor_eco.toml
+--only routing,drc,frozen,goals`` on the route above (finished and streamed by hand with the
+flow's scripts) passed frozen 7 of 7, and routing and DRC failed only on the four pending rows
+of the first run, which it asked to remove, so the 8 added markers were not sign-off failures.
+
 What is weak or unchecked
 -------------------------
 
@@ -176,14 +227,23 @@ What is weak or unchecked
   and put every route on M2 to M4. The detailed router still avoided every held shape. For a
   larger or more spread ECO the detailed router may have to detour much further than the guides
   plan, and nothing here measures that.
-- Held clock nets lose their nondefault spacing in the scratch session, so the router only keeps
-  the default spacing from them. In both cases no routed shape came within a rule's spacing of
-  the 18 nets that have one, but nothing in the flow checks this.
+- Held clock nets beyond the near box lose their nondefault spacing in the scratch session, so
+  the router only keeps the default spacing from them. In both test cases no routed shape came
+  within a rule's spacing of the 18 nets that have one. Nets inside the near box keep their rule
+  since the near hold was added. Sign-off notes that it holds nets with a nondefault rule to the
+  LEF's spacing, not to the rule's.
+- The near box is the listed nets' cells widened by 2 um, and the window check's box by 5 um. A
+  route that detours beyond the near box meets special wiring again, which the window check
+  catches only inside its own box.
+- The fixed neighbours cost time and memory: about 30 minutes and 18 GB for one pass, against
+  release 1.0's whole-layout ECO stage's 2,961 s and 37.7 GB, so the saving is now in the nets kept,
+  not much in time.
 - Opens are checked by the router's own connectivity check on the routed nets in the scratch
   session, and the spliced nets read back exactly as routed. The check after the splice looks
   for nets without wires, not for breaks inside a net's wiring.
-- No whole-design DRC was run on the result. The router's violation count covers the new wires
-  against every held shape, and the held shapes are the ones that release 1.0's sign-off checked.
+- No whole-design DRC of the router's own was run on the result: the window stage checks the
+  change's box only, and sign-off's routing and DRC checks judge the whole layout. The router's
+  violation count does not cover corner spacing against held special wiring (above).
   ``detailed_route -droute_end_iter 0`` on the whole spliced DEF (4 threads) cannot serve as
   that check, because the router wants a guide for every net. After 14 min 28 s of pin access
   over all 314,845 pins it stopped::
@@ -193,7 +253,8 @@ What is weak or unchecked
 
   It took 899 s and 1.67 GB. Guides for every net would need a global route of the whole
   design, and the detailed route would then rework every net, as the ECO stage does now. The
-  installed OpenROAD has no ``check_drc`` command.
+  installed OpenROAD has no top-level ``check_drc`` command; its ``drt::check_drc``, used by the
+  window stage, was found later.
 - Timing was not checked on the rerouted nets, which now take lower layers.
 - The check rebuilds the database from DEF, so whatever DEF does not carry (routing guides,
   access points, do-not-touch marks) is not in ``ECO_DB``. The supply pins that DEF lists under
