@@ -401,3 +401,24 @@ Placement figures use ideal clocks. Area is the standard-cell area, macros exclu
      - 12 rule violations
      - 
      - `release 1.1 <release_1_1.rst>`_
+   * - ECO route by hand with the nets within 2 um held as fixed regular wiring, routing, DRC,
+       frozen and goals checks only
+     - d7d67d3
+     - release 1.1 GDS, on a copy of the closure database
+     - 
+     - 
+     - 
+     - 0
+     - 0 beyond the pending rows
+     - 
+     - `ECO special nets <eco_special_nets.rst>`_
+   * - third clean build, stopped during global route
+     - d7d67d3
+     - clock tree repair
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `repeatable builds <repeatable_builds.rst>`_
