@@ -29,24 +29,35 @@ What changed
   netlist (``eco/bench.patch``, ``make eco-counter-test``). Release 1.0 is its bad input.
 - Layout: the 64 counter flops' fan-in cones from the patched synthesis replace the old ones in
   release 1.0's final database. The new cells are placed with every other cell locked, and only
-  the changed nets are routed, with every other net held as it is.
+  the changed nets are routed, with every other net held as it is: within 2 um of the change as
+  fixed regular wiring, which the router checks every rule against, and beyond as special
+  wiring. A window stage stops on any rule marker that the ECO adds between a routed and a held
+  net.
 - CI runs the flow at 8 threads and adds release 1.1's model tests, sign-off of design, bench
   and mutants on the patched RTL, and the counter test on the patched RTL.
 
 Figures and status
 ~~~~~~~~~~~~~~~~~~
 
-Release 1.1 is not signed off. ``make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_FLAGS=--record``
-at commit 2562171, over a copy of release 1.0's database, passed every check of release 1.1
-but routing and DRC, which found 13 corner spacing violations and 6 DRC markers between wires
-that the ECO route drew and held wires (`Release 1.1 <../runs/release_1_1.rst>`_). Frozen and the
-goals passed: 282 cells added, 220 removed, 0 moved and 635 nets rerouted, as the specification
-derives them. Worst setup at SS (+7.4 ps), worst hold at FF (+6.0 ps), clock insertion and skew
-and static drop are release 1.0's. The ECO's own checks and the counter test passed.
+Release 1.1 is signed off at commit 79a8b93. ``make signoff NUM_CORES=8 ROUTE_CORES=12
+SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record`` at 79a8b93, over a copy of release 1.0's database, gave
+``SIGNOFF PASS extractor_eco: 28 passed`` for release 1.1 and ``SIGNOFF PASS extractor: 27
+passed`` for release 1.0 in one start, with nothing pending
+(`Release 1.1 <../runs/release_1_1.rst>`_). Frozen passed 7 of 7, and the goals: 282 cells
+added, 220 removed, 0 moved and 635 nets rerouted, as the specification derives them. Worst
+setup at SS (+7.4 ps), worst hold at FF (+6.0 ps), clock insertion and skew and static drop
+(1.50%) are release 1.0's. The ECO's own checks and the counter test passed. ``signoff run
+signoff/extractor_eco.toml --release`` on the same build, at 9b42df6, gave ``SIGNOFF PASS
+extractor_eco: 30 passed``, with lock and record 20 of 20.
 
-Not run for release 1.1: ``signoff run --release``, coverage of the saturating logic by the
-sign-off bench (which cannot reach a saturated counter), and a rebuild of release 1.0 from an
-empty build folder (`Repeatable builds <../runs/repeatable_builds.rst>`_).
+An earlier make signoff, at 2562171, failed release 1.1 on 13 corner spacing violations between
+new wires and held wires, which the route then held as special wiring only; the route's hold of
+the nearby nets as regular wiring is the fix.
+
+Not run for release 1.1: coverage of the saturating logic by the sign-off bench (which cannot
+reach a saturated counter), and a rebuild of release 1.0 from an empty build folder
+(`Repeatable builds <../runs/repeatable_builds.rst>`_). The base stages did not rerun: release
+1.1's make signoff started from a copy of the closure run's database.
 
 Release 1.0
 -----------

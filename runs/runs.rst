@@ -422,3 +422,25 @@ Placement figures use ideal clocks. Area is the standard-cell area, macros exclu
      - 
      - 
      - `repeatable builds <repeatable_builds.rst>`_
+   * - make signoff with --record over the closure run's database, the ECO route holding the
+       nets within 2 um as fixed regular wiring: release 1.0 (SIGNOFF PASS, 27 passed) and
+       release 1.1 (SIGNOFF PASS, 28 passed), every own check passed
+     - 79a8b93
+     - release 1.1 GDS and both sign-off runs
+     - +7.4
+     - 0
+     - +6.0
+     - 0
+     - 0 (both releases)
+     - 11,401.9 (release 1.1)
+     - `release 1.1 <release_1_1.rst>`_
+   * - signoff run --release of release 1.1 on that build (SIGNOFF PASS, 30 passed)
+     - 9b42df6
+     - release 1.1 sign-off
+     - +7.4
+     - 0
+     - +6.0
+     - 
+     - 0
+     - 11,401.9
+     - `release 1.1 <release_1_1.rst>`_

@@ -30,8 +30,8 @@ extractor_eco,exceptions,16
 extractor_eco,hold_slack_ns,0.006044
 extractor_eco,max_delays_ns,0.96
 extractor_eco,period_ns,0.96
-extractor_eco,power_mw,84.4117
+extractor_eco,power_mw,84.412
 extractor_eco,setup_slack_ns,0.007449
 extractor_eco,synth_cells,81560
 extractor_eco,timed_endpoints,37725
-extractor_eco,wire_length_um,601934
+extractor_eco,wire_length_um,601926

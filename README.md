@@ -9,26 +9,26 @@ Release 1.1 makes the error counters PROTOCOL_ERRORS and RECORD_ERRORS saturate 
 instead of wrapping. Everything else is release 1.0's. It is a functional ECO on release 1.0's
 final database: the 64 counter flops' new fan-in cones (282 cells) replace the old ones (220
 gates), the new cells are placed with every other cell locked, and only the 415 changed nets are
-routed, in 17 minutes at under 7 GB in the make signoff's first start at 2f7c70b, with every
-other net keeping its wires
+routed, with every other net keeping its wires
 ([release 1.1](runs/release_1_1.rst), [release notes](doc/release_notes.rst)).
 
-Release 1.1 is **not signed off**. `make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_FLAGS=--record`
-at commit **2562171**, in a fresh clone over a copy of the closure run's database, gave
-`SIGNOFF PASS extractor: 27 passed` for release 1.0 again, with its recorded figures unchanged,
-and `SIGNOFF FAIL extractor_eco (not signed off): 26 passed; failed: routing, drc` for release
-1.1. Every other check of release 1.1 passed, frozen and the ECO's own goals among them (282
-cells added, 220 removed, 0 moved, 635 nets rerouted), with release 1.0's worst setup and hold.
-The failures are 13 corner spacing violations (6 DRC markers of the same rule) between wires
-that the ECO route drew and held wires, which its router does not check. They stand in
-`signoff/pending`. The own checks passed on both databases (the ECO's at 0f5a543, after a fix
-of the area check's netlist), and so did the counter test on the ECO's netlist. `signoff run
---release` was not run on release 1.1.
+Release 1.1 is **signed off** at commit **79a8b93**. `make signoff NUM_CORES=8 ROUTE_CORES=12
+SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record` at 79a8b93, in a fresh clone over a copy of the closure
+run's database, gave in one start of 8,194 s `SIGNOFF PASS extractor: 27 passed` for release
+1.0 again, with its recorded figures unchanged, and `SIGNOFF PASS extractor_eco: 28 passed` for
+release 1.1, with frozen 7 of 7 and the ECO's own goals (282 cells added, 220 removed, 0 moved,
+635 nets rerouted), release 1.0's worst setup and hold, and nothing pending. Every own check
+passed on both databases, and the counter test on the ECO's netlist. `signoff run signoff/extractor_eco.toml --release` on that build, in the
+project at 9b42df6 (documents changed since 79a8b93), gave `SIGNOFF PASS extractor_eco: 30
+passed; not applicable: antenna, rebuilt, levels, faults`, with lock and record 20 of 20.
 
 Release 1.0's RTL and scripts are unchanged, and the ECO's RTL, testbench and model changes are
 the patches in `eco/`. The ECO has its own sign-off configuration, `signoff/extractor_eco.toml`,
 with the same locked limits, a frozen table (ports, pins, pin order, outline, placement, clock
-tree) against release 1.0's final database, and the derived cost as its goals.
+tree) against release 1.0's final database, and the derived cost as its goals. Its route holds
+every net within 2 µm of the change as fixed regular wiring and the rest as special wiring, and
+a window stage stops on any rule marker that the ECO adds between a routed and a held net
+([ECO special nets](runs/eco_special_nets.rst)).
 
 ## Release 1.0
 
@@ -38,8 +38,9 @@ closure run: `make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_FLAGS=--record` of
 synthesis to the routed GDS ([closure run](runs/closure_run.rst)). On that build, at b6c91bc,
 `signoff run signoff/extractor.toml --release` (signoff 1.6d, both modes at SS, TT and FF) ended
 in `SIGNOFF PASS extractor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`
-with nothing pending ([release 1.0](runs/release_1_0.rst)). A copy of the same build passed
-again in the make signoff of 2562171, with the same figures. Releases are named here by commit.
+with nothing pending ([release 1.0](runs/release_1_0.rst)). Copies of the same build passed
+again in the make signoff runs of 2562171 and 79a8b93, with the same figures. Releases are named
+here by commit.
 
 Not applicable, as signoff gives it: the ASAP7 kit has no antenna rules, no rebuilt view or
 hardened block is listed, and no fault is listed. Release 1.0 has nothing frozen. The kit has no
@@ -49,30 +50,30 @@ macros are estimates.
 
 ## Repeatable builds
 
-On this machine a rebuild of 63ca328 into an empty folder gave the closure run's synthesized
-netlist and databases byte for byte through clock tree repair, and a global route equal in
-every output that later stages read (DEF, access points, route guides, parasitics) though its
-database differs in 44 bytes. Its detailed route was killed by the out-of-memory killer when an
-ECO route ran beside it, so the later stages were not compared. An earlier clean rebuild of
-63ca328, whose build folder and logs are not on this machine, is reported to have met every
-target with its own layout from global route on (setup at SS +7.0 ps, hold at FF +8.2 ps). Its
-cause was not found.
-Masking the processor features by which glibc picks its math code changed neither global
-placement nor global route ([repeatable builds](runs/repeatable_builds.rst)). So synthesis
-through the clock tree repeats exactly, and the routed figures of a rebuild hold only within the
-sign-off limits. Release 1.1 therefore starts from the closure run's database, copied into its
-build folder, and not from a rebuild.
+On this machine, rebuilds into an empty folder give the closure run's synthesized netlist and
+databases byte for byte through the clock tree stage. The clock tree repair stage gave the
+closure run's database in a rebuild of 63ca328, and one flop's orientation apart in a rebuild of
+d7d67d3 (`u_pass1.stream[367]`, R0 against MY, from the mirroring step: 37,186 instances
+mirrored against 37,187). Run again by hand on either database, that step repeated exactly, so
+its cause was not found. The rebuild of 63ca328 gave a global route equal in every output that
+later stages read, though its database differs in 44 bytes; its detailed route was killed by the
+out-of-memory killer when an ECO route ran beside it, and the rebuild of d7d67d3 was stopped
+during global route to free memory for release 1.1's run. An earlier clean rebuild of 63ca328,
+whose build folder and logs are not on this machine, is reported to have met every target with
+its own layout from global route on (setup at SS +7.0 ps, hold at FF +8.2 ps). Masking the
+processor features by which glibc picks its math code changed neither global placement nor
+global route ([repeatable builds](runs/repeatable_builds.rst)).
+
+So synthesis through the clock tree repeats exactly, a rebuild's layout may differ from the
+clock tree repair on, and the routed figures of a rebuild hold only within the sign-off limits.
+Release 1.1 therefore starts from the closure run's database, copied into its build folder, and
+not from a rebuild: its make signoff did not run from an empty build folder, and no second full
+build of one commit was finished.
 
 ## Open items
 
 None of these is judged by signoff.
 
-- Release 1.1 fails routing and DRC on 13 corner spacing violations between new and held wires
-  (pending). The ECO's router sees held wires as special wiring and does not hold new wires to
-  corner spacing against them. A third pass by hand, outside the flow, routed the 12 held nets
-  of those violations again and left 12 others between new neighbours (1 on M2, 10 on M3, 1 on
-  M4), so adding the named nets does not converge. The held wires near the change must reach the
-  router as regular wiring that it checks against ([release 1.1](runs/release_1_1.rst)).
 - Release 1.1's `make signoff` ran over a copy of the closure run's database, not from an
   empty build folder, and no second full build was finished (see above).
 - CI took 1,425 s (`.ci/run` of ca1c3d9 in a fresh clone with an empty HOME, under load) and
@@ -80,14 +81,16 @@ None of these is judged by signoff.
   Global placement took 839 s at 411cf36. Its two timing-driven iterations and its grid check
   belong to the frozen flow and gained little from 8 threads ([CI time](runs/ci_time.rst)). CI
   now also runs release 1.1's function checks, beside the flow.
-- The ECO's route reads a DEF in which every other net is special wiring. Its global router
-  sees none of that wiring, so it put the routed nets on M2 to M4, and held clock nets lose
-  their spacing rule in that session. Signoff's DRC of the GDS judges the result, and no
-  whole-layout check of the router's own was possible (`detailed_route -droute_end_iter 0`
-  needs a guide for every net) ([ECO special nets](runs/eco_special_nets.rst)).
-- The ECO route needed a second pass, because a held clock net's M2 wire shorted a new cell's
-  output and had to be routed again. Which held nets a route must move is found by the first
-  pass, not before it.
+- The ECO's route reads a DEF in which every net beyond 2 µm of the change is special wiring.
+  Its global router sees none of the held wiring, so it plans the routed nets on an empty die,
+  held clock nets beyond the 2 µm box lose their spacing rule in that session, and the router
+  checks no corner spacing against special wiring. The window stage checks the change's box
+  only; signoff's routing and DRC checks judge the whole layout
+  ([ECO special nets](runs/eco_special_nets.rst)).
+- The ECO route took 58 minutes at 18 GB in two passes, against 49 minutes and 37.7 GB for
+  release 1.0's whole-layout ECO stage: the fixed neighbours cost most of the time. It needed a
+  second pass, because a held net's M2 wire shorted a new wire and had to be routed again. Which
+  held nets a route must move is found by the first pass, not before it.
 - The frozen check's exceptions name the 220 removed gates one by one, as synthesized for
   release 1.0. The ECO stage stops if it removes any other set.
 - Sign-off's mutants on the patched RTL (30 of 30, 20 of 20) drew none in the new counter logic,
@@ -132,8 +135,8 @@ change needs a reason from a report, a review finding or a failing test.
 ## Targets and measured results
 
 Release 1.0's figures come from its [release runs](runs/release_1_0.rst) on the closure run's
-build and were given again by the make signoff of 2562171. Release 1.1's come from that make
-signoff and from `make eco-checks` of 0f5a543 ([release 1.1](runs/release_1_1.rst)). The tap
+build and were given again by the make signoff runs of 2562171 and 79a8b93. Release 1.1's come
+from the make signoff of 79a8b93, its sign-off run and own checks ([release 1.1](runs/release_1_1.rst)). The tap
 count was read in the third pass and is set by the floorplan.
 
 | target (specification) | release 1.0 | release 1.1 | run |
@@ -148,7 +151,7 @@ count was read in the third pass and is set by the floorplan.
 | signals through M7, M8 and M9 for power | signals M2 to M7, none above; grid on M1, M2, M5 to M9 | the same | sign-off |
 | sliced registers ≤ 2 µm from their slots | 1,536 registers, 0.000 µm after routing | the same | own slot check |
 | static IR drop ≤ 3% | VDD 1.16%, VSS 1.50% (estimate: typical-only SRAM models) | 1.50% at worst (estimate) | sign-off |
-| routing and DRC clean | 0 violations, 0 markers | **13 corner spacing violations, 6 markers** (pending) | sign-off |
+| routing and DRC clean | 0 violations, 0 markers | 0 violations, 0 markers | sign-off |
 | cells (planned 71,116 + 1,259 a phase synthesized, ceiling 100,000) | 82,447 synthesized at PHASES = 9, 91,933 placed, 5,192 taps besides | 282 added, 220 removed, 0 moved | [planned size](runs/planned_size.rst), sign-off |
 | coverage ≥ 90% of lines and branches | 99.66% and 99.54% | 99.32% and 99.09% (patched RTL) | sign-off |
 | mutants ≥ 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 (none in the new logic) | sign-off |
@@ -172,7 +175,7 @@ had its stamp streams the GDS once more.
 | `make gpl` | synthesis, floorplan, scan-flop swap, slices and global placement, where CI's flow stops |
 | `make place` | the same, then timing repair and legal placement |
 | `make gds` | every stage to release 1.0's routed, filled GDS, with its timing ECO on the routed database |
-| `make eco` | release 1.0's layout, then release 1.1's: the patched copy (`make eco-src`), its synthesis (`make eco-synth`), the cone copy (`make eco-cones`), the route of the changed nets (`make eco-route`), their native write, fill and GDS, in build/eco/flow |
+| `make eco` | release 1.0's layout, then release 1.1's: the patched copy (`make eco-src`), its synthesis (`make eco-synth`), the cone copy (`make eco-cones`), the route of the changed nets (`make eco-route`), their native write, the window check (`make eco-window`), fill and GDS, in build/eco/flow |
 | `make eco-views`, `make eco-checks` | release 1.1's hand-off views in build/eco/views, and the own checks on its database |
 | `make eco-counter-test`, `make eco-counter-test-bad` | the counter saturation test on the patched RTL, and on `NETLIST=` if given; the second must fail on release 1.0 |
 | `make views` | the hand-off views in build/views: GDS, abstract LEF, SS and FF timing models of both modes, netlist, SPEF, both modes' constraints, slice script and slots |
@@ -190,4 +193,5 @@ of its inputs changes. In the closure run, with `NUM_CORES=8`, `make gds` took 3
 17 minutes, most of it in the two detailed routes, with a peak of 38 GB in the ECO stage, and
 the whole `signoff run` took another 47 minutes at `-j 8` ([record](runs/closure_run.rst)).
 `SIGNOFF_CORES` (default 6) sets the threads of each of the two sign-off runs in `make signoff`.
-Over release 1.0's built database, the make signoff of 2562171 took 3,640 s.
+Over release 1.0's built database, the make signoff of 79a8b93 took 8,194 s, an hour of it in
+the ECO route's two passes.
