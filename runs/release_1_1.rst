@@ -137,7 +137,7 @@ From the run's ``.time`` files (wall time, peak resident memory) and logs:
      - 
      - both SIGNOFF PASS
 
-The first pass's short was between a new wire and the held net ``_004400_``, which the second
+The first pass's short, on M2, named the held net ``_004400_``, which the second
 pass routed again without its old wires. The second pass's routed DEF is byte for byte the one
 that the route by hand in `ECO special nets <eco_special_nets.rst>`_ gave from the same input.
 Its router log::

@@ -18,9 +18,10 @@ run's database, gave in one start of 8,194 s `SIGNOFF PASS extractor: 27 passed`
 1.0 again, with its recorded figures unchanged, and `SIGNOFF PASS extractor_eco: 28 passed` for
 release 1.1, with frozen 7 of 7 and the ECO's own goals (282 cells added, 220 removed, 0 moved,
 635 nets rerouted), release 1.0's worst setup and hold, and nothing pending. Every own check
-passed on both databases, and the counter test on the ECO's netlist. `signoff run signoff/extractor_eco.toml --release` on that build, in the
-project at 9b42df6 (documents changed since 79a8b93), gave `SIGNOFF PASS extractor_eco: 30
-passed; not applicable: antenna, rebuilt, levels, faults`, with lock and record 20 of 20.
+passed on both databases, and the counter test on the ECO's netlist. `signoff run
+signoff/extractor_eco.toml --release` on that build, in the project at 9b42df6 (documents
+changed since 79a8b93), gave `SIGNOFF PASS extractor_eco: 30 passed; not applicable: antenna,
+rebuilt, levels, faults`, with lock and record 20 of 20.
 
 Release 1.0's RTL and scripts are unchanged, and the ECO's RTL, testbench and model changes are
 the patches in `eco/`. The ECO has its own sign-off configuration, `signoff/extractor_eco.toml`,
@@ -88,8 +89,9 @@ None of these is judged by signoff.
   only; signoff's routing and DRC checks judge the whole layout
   ([ECO special nets](runs/eco_special_nets.rst)).
 - The ECO route took 58 minutes at 18 GB in two passes, against 49 minutes and 37.7 GB for
-  release 1.0's whole-layout ECO stage: the fixed neighbours cost most of the time. It needed a
-  second pass, because a held net's M2 wire shorted a new wire and had to be routed again. Which
+  release 1.0's whole-layout ECO stage; the first two router iterations among the fixed
+  neighbours took about 19 of each pass's 29 minutes. It needed a second pass, because a held
+  net's M2 wire shorted a new net and had to be routed again. Which
   held nets a route must move is found by the first pass, not before it.
 - The frozen check's exceptions name the 220 removed gates one by one, as synthesized for
   release 1.0. The ECO stage stops if it removes any other set.
