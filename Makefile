@@ -415,7 +415,8 @@ $(ECO_FLOW)/7_3_native.odb: $(ECO_FLOW)/7_3_native.stamp
 
 # The router's markers in the change's window, against release 1.0's final layout
 # The window is the listed nets' cells widened by ECO_WINDOW_MARGIN (DEF units, 5 um). The stage
-# stops on any marker that the ECO added, and writes its report only when there is none.
+# stops on any marker that the ECO added between a routed net and a held net, and writes its
+# report only when there is none; other added markers are listed in it and left to sign-off.
 ECO_WINDOW_MARGIN ?= 5000
 $(ECO_FLOW)/7_4_window.stamp: $(ECO_FLOW)/7_3_native.odb FORCE
 	$(call stamp,$@,$(BUILD)/6_final.odb $< $(ECO_FLOW)/7_1_cones.def $(ECO_FLOW)/route_nets.txt \
