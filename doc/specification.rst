@@ -1239,7 +1239,9 @@ was routed, and the ECO's sign-off configuration holds these figures as its own 
    * - held nets routed again
      - 1
      - core_clk_group_68, a clock net whose M2 wire shorts the output pin access of one new
-       cell, named by the router in a trial route of release 1.0's database
+       cell, named by the router in a trial route of release 1.0's database. With the nets
+       near the change held as fixed regular wiring, the first pass named ``_004400_`` instead,
+       one net as derived
    * - nets rerouted, at most
      - 635
      - the 414 new and changed nets, the one held net and the 220 removed nets. From the
