@@ -223,3 +223,11 @@ Final commit of release 1.1
 ``.ci/run`` of ca1c3d9, which adds the counter tests on the patched RTL to CI, passed in a fresh
 clone with an empty HOME in 1,425 s. An ECO route, the finishing stage and a sign-off run of
 the ECO ran beside it, so it was measured under load too, and it is still over the aim.
+
+Release 1.1 signed off
+~~~~~~~~~~~~~~~~~~~~~~
+
+``.ci/run`` of 67134a0 passed in a fresh clone with an empty HOME in 1,625 s (``/usr/bin/time``),
+with no other job of the project on the machine. Synthesis took 247 s, the floorplan 140 s and
+global placement 1,034 s at 8 threads, while the function checks ran beside them; CI is still
+over the 20-minute aim, and global placement is still most of it.

@@ -77,9 +77,10 @@ None of these is judged by signoff.
 
 - Release 1.1's `make signoff` ran over a copy of the closure run's database, not from an
   empty build folder, and no second full build was finished (see above).
-- CI took 1,425 s (`.ci/run` of ca1c3d9 in a fresh clone with an empty HOME, under load) and
-  1,381 s at 411cf36, against the 20-minute aim, and 1,452 s at ef40ab8 on an idle machine.
-  Global placement took 839 s at 411cf36. Its two timing-driven iterations and its grid check
+- CI took 1,625 s (`.ci/run` of 67134a0 in a fresh clone with an empty HOME, with no other
+  job of the project running), against the 20-minute aim, 1,425 s at ca1c3d9 and 1,381 s at
+  411cf36 under load, and 1,452 s at ef40ab8 on an idle machine. Global placement took 1,034 s
+  at 67134a0 and 839 s at 411cf36. Its two timing-driven iterations and its grid check
   belong to the frozen flow and gained little from 8 threads ([CI time](runs/ci_time.rst)). CI
   now also runs release 1.1's function checks, beside the flow.
 - The ECO's route reads a DEF in which every net beyond 2 µm of the change is special wiring.
