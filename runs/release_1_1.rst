@@ -34,9 +34,7 @@ Release run
 
 ``signoff run signoff/extractor_eco.toml --release --out build/signoff-eco-release -j 6`` ran in
 the project at 9b42df6 (documents changed since 79a8b93, no stage input), with ``build`` linked
-to the second run's build folder, beside that run's own sign-off of release 1.1:
-
-It ended in::
+to the second run's build folder, beside that run's own sign-off of release 1.1. It ended in::
 
     SIGNOFF PASS extractor_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
