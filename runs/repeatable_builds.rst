@@ -125,6 +125,70 @@ that ends the stage (``optimize_mirroring`` after ``detailed_placement`` in
 
 So the first output that differs between two builds of the same stage inputs at the same thread
 count is the clock tree repair stage's, and the step that differs is the mirroring of one flop.
+
+The stage was then run twice more by hand, side by side at 8 threads, with the Makefile's
+script (``BUILD_DIR=... NUM_CORES=8 openroad -no_init -exit flow/cts_repair.tcl``) on copies of
+the closure run's ``4_1_cts.odb``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - run of the clock tree repair stage
+     - when
+     - ``4_cts.odb``
+   * - closure run (834c8a3)
+     - 2026-12-25 13:34
+     - cfe6e703cfa0
+   * - second build (63ca328)
+     - 2026-12-26 00:12
+     - cfe6e703cfa0
+   * - third build (d7d67d3)
+     - 2026-12-26 05:50
+     - c79dbec6aa11
+   * - two repeats by hand, side by side
+     - 2026-12-26 09:38
+     - c79dbec6aa11, c79dbec6aa11
+
+The stage gave one result in the two builds of earlier sessions and another in all three runs
+of this session, with the same input database, scripts, thread count and OpenROAD binary (SHA-256 612d115f42d6, dated 1970 as installed), and the same uptime
+(booted 2026-12-24 12:44). This session's processor reads as a Xeon of family 6, model 85,
+stepping 4, with AVX-512, AVX2 and FMA; no earlier session wrote down its own.
+
+Two more runs of the stage, side by side on the same input, masked processor features from
+glibc's choice of its CPU-specific routines:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - setting
+     - ``DPL-0020`` mirrored
+     - ``4_cts.odb``
+   * - none (the three runs above)
+     - 37,186
+     - c79dbec6aa11
+   * - ``GLIBC_TUNABLES=glibc.cpu.hwcaps=-AVX512F,-AVX512VL,-AVX512DQ,-AVX512BW,-AVX512CD``
+     - 37,187
+     - cfe6e703cfa0
+   * - ``GLIBC_TUNABLES=glibc.cpu.hwcaps=-FMA,-AVX2``
+     - 37,187
+     - cfe6e703cfa0
+
+Either mask gives back the closure run's database byte for byte. The short math program of the
+section on a host's floating point (outside the repository) gives 4f6ff225553520aa unmasked and with AVX-512 masked, as in the earlier
+session, and ce28026c6e2677d3 with FMA and AVX2 masked, so the routines that matter are not
+``exp``, ``log``, ``pow``, ``sin`` or ``atan``. glibc's other routines chosen by processor
+features (its string and memory functions among them) have AVX-512 forms that need AVX2 as well,
+which fits both masks. So the clock tree repair stage's result depends on which of glibc's
+processor-specific routines the machine selects, which suggests that the earlier builds ran
+where the AVX-512 forms were not selected. Which routine and which OpenROAD step depend on it was not traced.
+
+Not done: the flow does not pin that setting, because a change to the base flow's commands
+after release needs release 1.0 built and signed off again, which takes longer than the time
+left when this was found. With ``GLIBC_TUNABLES`` masking AVX-512 for every tool, a clean build
+on this machine is expected to give the closure run's databases, but that was tried for the
+clock tree repair stage alone.
 The variation was not reproduced by hand, with probe scripts outside the repository: ``optimize_mirroring`` run again on each of the two
 databases, twice each in fresh sessions, gave the same result every time for the same input
 (9,137 and 9,136 instances mirrored, the flop ending R0 in both), and three runs on a copy of
@@ -135,7 +199,8 @@ What a rebuild gives
 --------------------
 
 On this machine, at ``NUM_CORES=8``, a rebuild gives exactly the same synthesized netlist and
-the same databases through the clock tree stage. The clock tree repair stage gave the closure
+the same databases through the clock tree stage. The clock tree repair stage repeats exactly on
+one machine, and gives the closure run's database when glibc's AVX-512 routines are masked. The clock tree repair stage gave the closure
 run's database in the second build and one flop's orientation apart in the third, and the
 second build's global route differed from the closure run's only in 44 bytes that no later
 stage reads. The detailed route and later stages were not

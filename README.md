@@ -55,8 +55,14 @@ On this machine, rebuilds into an empty folder give the closure run's synthesize
 databases byte for byte through the clock tree stage. The clock tree repair stage gave the
 closure run's database in a rebuild of 63ca328, and one flop's orientation apart in a rebuild of
 d7d67d3 (`u_pass1.stream[367]`, R0 against MY, from the mirroring step: 37,186 instances
-mirrored against 37,187). Run again by hand on either database, that step repeated exactly, so
-its cause was not found. The rebuild of 63ca328 gave a global route equal in every output that
+mirrored against 37,187). On the closure run's input that stage gave the third build's database
+in three runs on 2026-12-26, and the closure run's database byte for byte when glibc's AVX-512
+routines (or its FMA and AVX2 ones) were masked with `GLIBC_TUNABLES`. So the stage's result
+depends on which of glibc's processor-specific routines the machine selects, which suggests that
+the earlier builds ran where the AVX-512 forms were not selected; which routine and which step
+was not traced. The flow does not pin the mask yet: that changes the base flow after release,
+and release 1.0 would have to be built and signed off again, which did not fit in the time left.
+The rebuild of 63ca328 gave a global route equal in every output that
 later stages read, though its database differs in 44 bytes; its detailed route was killed by the
 out-of-memory killer when an ECO route ran beside it, and the rebuild of d7d67d3 was stopped
 during global route to free memory for release 1.1's run. An earlier clean rebuild of 63ca328,
@@ -76,7 +82,9 @@ build of one commit was finished.
 None of these is judged by signoff.
 
 - Release 1.1's `make signoff` ran over a copy of the closure run's database, not from an
-  empty build folder, and no second full build was finished (see above).
+  empty build folder, and no second full build was finished (see above). The next step is to
+  pin the AVX-512 mask for every tool in the Makefile and its stamps, rebuild from an empty
+  folder and compare every stage with the closure run's.
 - CI took 1,625 s (`.ci/run` of 67134a0 in a fresh clone with an empty HOME, with no other
   job of the project running), against the 20-minute aim, 1,425 s at ca1c3d9 and 1,381 s at
   411cf36 under load, and 1,452 s at ef40ab8 on an idle machine. Global placement took 1,034 s
