@@ -444,3 +444,14 @@ Placement figures use ideal clocks. Area is the standard-cell area, macros exclu
      - 0
      - 11,401.9
      - `release 1.1 <release_1_1.rst>`_
+   * - clock tree repair stage by hand on the closure run's input: two repeats, then with
+       glibc's AVX-512 or FMA and AVX2 routines masked
+     - 278919a
+     - clock tree repair
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `repeatable builds <repeatable_builds.rst>`_
