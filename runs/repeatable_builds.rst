@@ -150,10 +150,10 @@ the closure run's ``4_1_cts.odb``:
      - 2026-12-26 09:38
      - c79dbec6aa11, c79dbec6aa11
 
-The stage gave one result in the two builds of earlier sessions and another in all three runs
-of this session, with the same input database, scripts, thread count and OpenROAD binary (SHA-256 612d115f42d6, dated 1970 as installed), and the same uptime
-(booted 2026-12-24 12:44). This session's processor reads as a Xeon of family 6, model 85,
-stepping 4, with AVX-512, AVX2 and FMA; no earlier session wrote down its own.
+The stage gave one result in the two builds before 2026-12-26 01:00 and another in all three
+runs from 05:50 on, with the same input database, scripts, thread count and OpenROAD binary (SHA-256 612d115f42d6, dated 1970 as installed), and the same uptime
+(booted 2026-12-24 12:44). The processor read on 2026-12-26 as a Xeon of family 6, model 85,
+stepping 4, with AVX-512, AVX2 and FMA; no earlier run wrote down its own.
 
 Two more runs of the stage, side by side on the same input, masked processor features from
 glibc's choice of its CPU-specific routines:
@@ -176,13 +176,15 @@ glibc's choice of its CPU-specific routines:
      - cfe6e703cfa0
 
 Either mask gives back the closure run's database byte for byte. The short math program of the
-section on a host's floating point (outside the repository) gives 4f6ff225553520aa unmasked and with AVX-512 masked, as in the earlier
-session, and ce28026c6e2677d3 with FMA and AVX2 masked, so the routines that matter are not
-``exp``, ``log``, ``pow``, ``sin`` or ``atan``. glibc's other routines chosen by processor
-features (its string and memory functions among them) have AVX-512 forms that need AVX2 as well,
-which fits both masks. So the clock tree repair stage's result depends on which of glibc's
-processor-specific routines the machine selects, which suggests that the earlier builds ran
-where the AVX-512 forms were not selected. Which routine and which OpenROAD step depend on it was not traced.
+section on a host's floating point (outside the repository) gives 4f6ff225553520aa unmasked and
+with AVX-512 masked, as it did on 2026-12-26 at 00:02, ten minutes before the second build's
+clock tree repair, and ce28026c6e2677d3 with FMA and AVX2 masked. So FMA and AVX2 were selected
+then as now, and the routines that matter are not ``exp``, ``log``, ``pow``, ``sin`` or
+``atan``. glibc's other routines chosen by processor features (its string and memory functions
+among them) have AVX-512 forms that need AVX2 as well, which fits both masks. So the clock tree
+repair stage's result depends on which of glibc's processor-specific routines the machine
+selects, which suggests that the earlier builds ran where the AVX-512 forms were not selected.
+Which routine and which OpenROAD step depend on it was not traced.
 
 Not done: the flow does not pin that setting, because a change to the base flow's commands
 after release needs release 1.0 built and signed off again, which takes longer than the time
