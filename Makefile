@@ -367,8 +367,9 @@ $(ECO_FLOW)/7_1_cones.odb: $(ECO_FLOW)/7_1_cones.stamp
 eco-cones: $(ECO_FLOW)/7_1_cones.odb
 
 # The changed nets routed alone, every other net held as it is
-# Held nets with wiring within ECO_ROUTE_NEAR (DEF units, 2 um) of the listed nets' cells reach
-# the router as fixed regular wiring, since it checks no corner spacing against special wiring.
+# Held nets with wiring inside the box of the listed nets' cells widened by ECO_ROUTE_NEAR (DEF
+# units, 2 um) reach the router as fixed regular wiring, since it checks no corner spacing
+# against special wiring.
 ECO_ROUTE_NEAR ?= 2000
 $(ECO_FLOW)/7_2_route.stamp: $(ECO_FLOW)/7_1_cones.odb FORCE
 	$(call stamp,$@,$(ECO_FLOW)/7_1_cones.def $(ECO_FLOW)/eco_nets.txt flow/eco_route.tcl flow/eco_route_def.py \

@@ -29,9 +29,9 @@ What changed
   netlist (``eco/bench.patch``, ``make eco-counter-test``). Release 1.0 is its bad input.
 - Layout: the 64 counter flops' fan-in cones from the patched synthesis replace the old ones in
   release 1.0's final database. The new cells are placed with every other cell locked, and only
-  the changed nets are routed, with every other net held as it is: within 2 um of the change as
-  fixed regular wiring, which the router checks every rule against, and beyond as special
-  wiring. A window stage stops on any rule marker that the ECO adds between a routed and a held
+  the changed nets are routed, with every other net held as it is: inside the box of the
+  changed nets' cells widened by 2 um as fixed regular wiring, which the router checks spacing
+  against, and beyond it as special wiring, against which it checks no corner spacing. A window stage stops on any rule marker that the ECO adds between a routed and a held
   net.
 - CI runs the flow at 8 threads and adds release 1.1's model tests, sign-off of design, bench
   and mutants on the patched RTL, and the counter test on the patched RTL.

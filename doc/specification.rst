@@ -1180,9 +1180,9 @@ ECO stages then work on release 1.0's ``6_final.odb``.
        loads with every other cell locked and removes the wires of every net whose pins changed
    * - 7_2_route
      - ``flow/eco_route.tcl``, ``flow/eco_route_def.py``, ``flow/eco_route_check.tcl``
-     - routes the changed nets alone, with every other net held: as fixed regular wiring within
-       2 um of the changed nets' cells, since the router checks no corner spacing against special
-       wiring, and as special wiring beyond. It checks the spliced layout. A held net that the
+     - routes the changed nets alone, with every other net held: as fixed regular wiring inside
+       the box of the changed nets' cells widened by 2 um, since the router checks no corner
+       spacing against special wiring, and as special wiring outside it. It checks the spliced layout. A held net that the
        router names in a violation after the first, short pass joins the list without its old
        wires, and the route runs once more.
    * - 7_3_native

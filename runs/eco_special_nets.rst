@@ -183,7 +183,8 @@ special wiring.
 Since then ``hold`` takes ``--near D`` (``ECO_ROUTE_NEAR``, 2,000 DEF units, 2 um, in the ECO
 flow): every held net with a wire or via inside the box of the listed nets' cells widened by D
 stays in NETS with its wiring marked FIXED, and only the nets beyond go to SPECIALNETS. The router
-keeps FIXED regular wiring as it is and checks every rule against it. Those nets also keep their
+keeps FIXED regular wiring as it is (5,136 nets came out unchanged, below) and checks spacing
+against it, as the sign-off result below bears out; that it checks every rule was not shown. Those nets also keep their
 nondefault rules. On release 1.1's cone database and the 415 nets of its second pass, a route
 by hand at 8 threads gave::
 
@@ -232,6 +233,10 @@ What is weak or unchecked
   within a rule's spacing of the 18 nets that have one. Nets inside the near box keep their rule
   since the near hold was added. Sign-off notes that it holds nets with a nondefault rule to the
   LEF's spacing, not to the rule's.
+- The window stage blocks only on an added marker whose sources name a routed net and a held
+  net. A marker between a new wire and a cell's pin or a blockage, whose sources are not both
+  nets, is listed and left to sign-off, on the ground that the scratch router sees cells and
+  blockages as they are; nothing here tested that ground.
 - The near box is the listed nets' cells widened by 2 um, and the window check's box by 5 um. A
   route that detours beyond the near box meets special wiring again, which the window check
   catches only inside its own box.

@@ -249,7 +249,7 @@ ended with 0 violations, but ``signoff run signoff/extractor_eco.toml --only
 routing,drc,frozen,goals`` on its layout still found 12 corner spacing violations between other
 pairs (1 on M2, 10 on M3, 1 on M4), so routing the named nets again only moved the violations to
 their neighbours. The second run's hold keeps the held wires near the change as regular wiring,
-which the router checks every rule against.
+against which the router checks spacing, and sign-off then found no violation.
 
 The route check's database is unfit for extraction
 -------------------------------------------------

@@ -27,7 +27,8 @@ Release 1.0's RTL and scripts are unchanged, and the ECO's RTL, testbench and mo
 the patches in `eco/`. The ECO has its own sign-off configuration, `signoff/extractor_eco.toml`,
 with the same locked limits, a frozen table (ports, pins, pin order, outline, placement, clock
 tree) against release 1.0's final database, and the derived cost as its goals. Its route holds
-every net within 2 µm of the change as fixed regular wiring and the rest as special wiring, and
+every net inside the box of the changed nets' cells widened by 2 µm as fixed regular wiring and
+the rest as special wiring, and
 a window stage stops on any rule marker that the ECO adds between a routed and a held net
 ([ECO special nets](runs/eco_special_nets.rst)).
 
@@ -91,14 +92,18 @@ None of these is judged by signoff.
   at 67134a0 and 839 s at 411cf36. Its two timing-driven iterations and its grid check
   belong to the frozen flow and gained little from 8 threads ([CI time](runs/ci_time.rst)). CI
   now also runs release 1.1's function checks, beside the flow.
-- The ECO's route reads a DEF in which every net beyond 2 µm of the change is special wiring.
+- The ECO's route reads a DEF in which every net outside the box of the changed nets' cells
+  widened by 2 µm is special wiring.
   Its global router sees none of the held wiring, so it plans the routed nets on an empty die,
-  held clock nets beyond the 2 µm box lose their spacing rule in that session, and the router
+  held clock nets outside that box lose their spacing rule in that session, and the router
   checks no corner spacing against special wiring. The window stage checks the change's box
-  only; signoff's routing and DRC checks judge the whole layout
+  only, and blocks only on markers that name a routed net and a held net, so a new wire's
+  marker against a cell or a blockage is left to sign-off; signoff's routing and DRC checks
+  judge the whole layout
   ([ECO special nets](runs/eco_special_nets.rst)).
-- The ECO route took 58 minutes at 18 GB in two passes, against 49 minutes and 37.7 GB for
-  release 1.0's whole-layout ECO stage; the first two router iterations among the fixed
+- The ECO route took 58 minutes at 18 GB in two passes in the make signoff of 79a8b93, against
+  49 minutes and 37.7 GB for release 1.0's whole-layout ECO stage in the closure run; the first
+  two router iterations among the fixed
   neighbours took about 19 of each pass's 29 minutes. It needed a second pass, because a held
   net's M2 wire shorted a new net and had to be routed again. Which
   held nets a route must move is found by the first pass, not before it.
