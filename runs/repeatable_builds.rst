@@ -151,8 +151,11 @@ the closure run's ``4_1_cts.odb``:
      - c79dbec6aa11, c79dbec6aa11
 
 The stage gave one result in the two builds before 2026-12-26 01:00 and another in all three
-runs from 05:50 on, with the same input database, scripts, thread count and OpenROAD binary (SHA-256 612d115f42d6, dated 1970 as installed), and the same uptime
-(booted 2026-12-24 12:44). The processor read on 2026-12-26 as a Xeon of family 6, model 85,
+runs from 05:50 on, with the same input database, scripts and thread count, and the same
+OpenROAD version string (the stages' content stamps, which hash ``openroad -version``, agree).
+The binary's SHA-256 read 612d115f42d6 on 2026-12-26; no earlier run wrote its digest down, so
+that the binary itself was the same is not shown. The machine's uptime runs from 2026-12-24
+12:44 throughout. The processor read on 2026-12-26 as a Xeon of family 6, model 85,
 stepping 4, with AVX-512, AVX2 and FMA; no earlier run wrote down its own.
 
 Two more runs of the stage, side by side on the same input, masked processor features from
