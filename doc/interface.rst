@@ -161,8 +161,9 @@ offset                name             access  domain  contents
                                                        intensity_tready low
 0x020                 PROTOCOL_ERRORS  RO      core    marker errors and discarded beats of both
                                                        inputs, saturating from release 1.1
-0x024                 RECORD_ERRORS    RO      core    records with a phase of PHASES or more,
-                                                       saturating from release 1.1
+0x024                 RECORD_ERRORS    RO      core    records used for a well with a phase of
+                                                       PHASES or more, saturating from release
+                                                       1.1
 0x100 + 4·(9p + k)    WEIGHT[p][k]     RW      core    bits 9:0 staged weight k of phase p,
                                                        p < PHASES, k = 0 to 8
 ====================  ===============  ======  ======  =============================================
@@ -212,13 +213,20 @@ or a write to ID has only its own first cycle as a wait state. Every other acces
 register bridge, which crosses into core_clk and back, and completes only after the core has
 applied the write or taken the read data, in the core cycle that performs it. At the
 function-mode clocks such an access completes after 2 to 6 wait states, or 3 to 7 when it ends in
-ERROR, and this includes the wait of an access that closely follows another for the previous
-handshake to return to zero. A master must accept any number of wait states, and the bounds hold
-only outside a fabric reset.
+ERROR. An access whose address phase is taken at the edge at which the previous bridge access
+completes can wait one more, while the previous handshake returns to zero. A master must accept
+any number of wait states, and the bounds hold only outside a fabric reset. While the slave has no
+access in its data phase, hreadyout is high and hresp OKAY.
 
 
 Frames at the ports
 ===================
+
+Each input finds its own frames from tuser and its own count. Pixel and record frames are paired
+in the order in which each input starts them. After ENABLE is set while a source is inside a
+frame, or after a frame of the wrong length on one input, a pixel frame can be computed with the
+records of another frame, and later frames stay paired that way with no further error counted,
+until a core reset and the restart procedure (After a core reset).
 
 Pixel frames
 ------------
@@ -281,7 +289,9 @@ Where requests meet
    * - ENABLE cleared during a frame
      - the frame runs to its end on both streams and out; later beats are discarded
    * - ENABLE set while a source is inside a frame
-     - beats without tuser are discarded and counted until a beat with tuser starts a frame
+     - beats without tuser are discarded and counted until a beat with tuser starts a frame;
+       the pairing of pixel and record frames is then undefined until a core reset and the
+       restart procedure
    * - frame start during a drain
      - waits for the end of the drain row; the new frame's rows replace the remaining drain
        rows, and the previous frame's results leave first, in order, as those rows advance

@@ -56,8 +56,8 @@ Phases
    PHASES sets the size of the weight table and may be set from 9 to 16 without any change to
    throughput. The reference model refuses a value outside that range, and the testbench fails
    when STATUS reports one. This build uses PHASES = 9, the smallest allowed, because every
-   further phase only adds cells (see Size). A record phase of PHASES or more counts one record
-   error and is weighted as phase 0.
+   further phase only adds cells (see Size). A record used for a well with a phase of PHASES or
+   more counts one record error and is weighted as phase 0.
 
 Jacobi passes
    Each pass forms T = Σ c_n·x_n over the neighbours that count, with c_n in Q0.8, and
@@ -233,10 +233,12 @@ the current drain row (at most 511 cycles).
 Advance and stalls
 ------------------
 
-A bubble on either input or a drop of intensity_tready stops the whole timeline, including the
-drain. Advance is registered, so the output skid buffer holds the beats that are in flight when
-the sink stops. A gap between frames moves nothing, because the passes keep their fixed offset
-on the stopped timeline.
+In a frame's rows, a bubble on the pixel input, or on the record input while the sampler needs a
+record, stops the whole timeline, including the previous frame's last lines. Drain rows wait for
+neither input. A drop of intensity_tready stops the timeline once the output skid buffer can take
+no further result, so a stall while no result is leaving delays nothing. Advance is registered,
+so the output skid buffer holds the beats that are in flight when the sink stops. A gap between
+frames moves nothing, because the passes keep their fixed offset on the stopped timeline.
 
 Line count and line slots
 -------------------------
@@ -592,20 +594,26 @@ The lengths are set by what each reset must clear, counted in edges after the ra
    * - clock gates open with reset, gated flops clear
      - edge 5
      - edge 5
-   * - request to the core dropped by port_block (fabric edge 3), seen by the core side's
-       handshake flops, which have no reset, and acknowledge dropped
+   * - request to the core dropped by the request flop, which samples port_block (fabric edge 4,
+       5 when late), seen by the core side's handshake flops, which have no reset, and
+       acknowledge dropped
      - none
-     - about 6 core edges
-   * - worst case at the function-mode clocks
+     - about 6 core edges after the drop
+   * - worst case at the function-mode clocks, from the fall
      - 6 x 0.96 = 5.8 ns
-     - 3 x 2.5 + 6 x 0.96 = 13.3 ns
+     - 4 x 2.5 + 6 x 0.96 = 15.8 ns (18.3 ns when late), which may end after the rise
 
-The stated minimum of 15.36 ns covers both with margin. The core reset needs no fabric_clk cycles
-of its own, because the core side answers every access with ERROR while it is blocked, and its
-fabric_clk count only keeps the two rules alike. A low pulse seen at a single edge of the
-synchronized reset closes the ports for one cycle and resets nothing, so every pulse must meet the
-minimum. The same counts hold in shift mode, where both clocks run at 10 ns, so a reset is then at
-least 160 ns long.
+The stated minimum of 15.36 ns covers the core reset with margin. The fabric reset's last step need
+not end within the pulse: port_block holds the request low through the fourth fabric edge after the
+rise, and a new transfer starts only once the synchronized acknowledge is low. From the drop, at
+most 5 x 2.5 = 12.5 ns after the fall, to the earliest new request, more than 4 x 2.5 = 10 ns after
+the rise, the core side has at least 15.36 − 12.5 + 10 = 12.9 ns to drop its acknowledge. It needs
+5.8 ns, including a one-cycle acknowledge of an access that it had already taken when the request
+fell. The core reset needs no fabric_clk cycles of its own, because the core side answers every
+access with ERROR while it is blocked, and its fabric_clk count only keeps the two rules alike. A
+low pulse seen at a single edge of the synchronized reset closes the ports for one cycle and resets
+nothing, so every pulse must meet the minimum. The same counts hold in shift mode, where both
+clocks run at 10 ns, so a reset is then at least 160 ns long.
 
 Reset of one domain
 -------------------
@@ -956,10 +964,11 @@ divided by the cycles from the first to the last accepted beat, both counted, an
 low.
 
 In every run the testbench also bounds the wait states of each AHB access by its kind, with the
-bounds of the interface specification (sections Access rules and After a fabric reset), which
-add the held cycles to an access taken while the fabric ports are blocked. Each run prints the
-range of wait states that it saw for each kind. Every run also holds each macro access to the
-schedule (section Schedule check).
+bounds of the interface specification (sections Access rules and After a fabric reset), which add
+the held cycles to an access taken while the fabric ports are blocked. Its master drives at least
+one idle cycle between accesses, so the extra wait of an access that follows another at once is not
+exercised. Each run prints the range of wait states that it saw for each kind. Every run also holds
+each macro access to the schedule (section Schedule check).
 
 Mutants without an effect at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

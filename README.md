@@ -121,6 +121,10 @@ None of these is judged by signoff.
   put it. The trunk check measures this, but no route guide forces it.
 - The testbench's schedule check counts each macro's accesses by row and word, not by step
   ([record](runs/schedule_check.rst)).
+- The comment above the bridge request flop in `rtl/ahb_slave.sv` says that port_block drops
+  the request one edge before the logic reset. The flop samples port_block, so the request
+  falls at the same edge as the logic reset (specification, Reset lengths). The RTL is frozen
+  for release 1.1, so the comment is to be corrected with the next RTL change that is laid out.
 
 ## The block
 
