@@ -234,11 +234,11 @@ Advance and stalls
 ------------------
 
 In a frame's rows, a bubble on the pixel input, or on the record input while the sampler needs a
-record, stops the whole timeline, including the previous frame's last lines. Drain rows wait for
-neither input. A drop of intensity_tready stops the timeline once the output skid buffer can take
-no further result, so a stall while no result is leaving delays nothing. Advance is registered,
-so the output skid buffer holds the beats that are in flight when the sink stops. A gap between
-frames moves nothing, because the passes keep their fixed offset on the stopped timeline.
+record, stops the whole timeline. Drain rows wait for neither input. A drop of intensity_tready
+stops the timeline once the output skid buffer can take no further result, so a stall while no
+result is leaving delays nothing. Advance is registered, so the output skid buffer holds the beats
+that are in flight when the sink stops. A gap between frames moves nothing, because the passes keep
+their fixed offset on the stopped timeline.
 
 Line count and line slots
 -------------------------
@@ -603,17 +603,18 @@ The lengths are set by what each reset must clear, counted in edges after the ra
      - 6 x 0.96 = 5.8 ns
      - 4 x 2.5 + 6 x 0.96 = 15.8 ns (18.3 ns when late), which may end after the rise
 
-The stated minimum of 15.36 ns covers the core reset with margin. The fabric reset's last step need
-not end within the pulse: port_block holds the request low through the fourth fabric edge after the
-rise, and a new transfer starts only once the synchronized acknowledge is low. From the drop, at
-most 5 x 2.5 = 12.5 ns after the fall, to the earliest new request, more than 4 x 2.5 = 10 ns after
-the rise, the core side has at least 15.36 − 12.5 + 10 = 12.9 ns to drop its acknowledge. It needs
-5.8 ns, including a one-cycle acknowledge of an access that it had already taken when the request
-fell. The core reset needs no fabric_clk cycles of its own, because the core side answers every
-access with ERROR while it is blocked, and its fabric_clk count only keeps the two rules alike. A
-low pulse seen at a single edge of the synchronized reset closes the ports for one cycle and resets
-nothing, so every pulse must meet the minimum. The same counts hold in shift mode, where both
-clocks run at 10 ns, so a reset is then at least 160 ns long.
+The stated minimum of 15.36 ns covers the core reset with margin, and the fabric reset's first
+three steps, which end by edge 6 when late, within its 6 fabric_clk cycles (15 ns). The fabric
+reset's last step need not end within the pulse: port_block holds the request low through the
+fourth fabric edge after the rise, and a new transfer starts only once the synchronized acknowledge
+is low. From the drop, at most 5 x 2.5 = 12.5 ns after the fall, to the earliest new request, more
+than 4 x 2.5 = 10 ns after the rise, the core side has at least 15.36 − 12.5 + 10 = 12.9 ns to drop
+its acknowledge. It needs 5.8 ns, including a one-cycle acknowledge of an access that it had
+already taken when the request fell. The core reset needs no fabric_clk cycles of its own, because
+the core side answers every access with ERROR while it is blocked, and its fabric_clk count only
+keeps the two rules alike. A low pulse seen at a single edge of the synchronized reset closes the
+ports for one cycle and resets nothing, so every pulse must meet the minimum. The same counts hold
+in shift mode, where both clocks run at 10 ns, so a reset is then at least 160 ns long.
 
 Reset of one domain
 -------------------
